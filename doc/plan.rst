@@ -1,0 +1,208 @@
+Wynyard-ROB design plan
+=======================
+
+Wynyard-ROB is the read-return reorder buffer of one LPDDR5X interface: eight
+x16 channels at 8533 MT/s, sixteen byte lanes each on its own strobe-derived
+read clock, closed into one core clock of 1.067 GHz (937 ps) in ASAP7. It
+pairs every 64-byte line with the check word that the scheduler reads for it,
+corrects single-bit errors, poisons the rest, and returns the lines in per-ID
+order on two 512-bit AXI4 R channels. The ports and the behaviour are in the
+interface specification (doc/interface.rst). This note gives the structure,
+the sizes and margins, the clocking and the floorplan.
+
+Levels
+------
+
+=============  ==========  ==============================  ======================
+level          module      instances                       own size (estimate)
+=============  ==========  ==============================  ======================
+partition      rob_chan    ``u_chan_0`` to ``u_chan_7``    23,000 cells
+top            rob_top                                     17,000 cells, 22 SRAMs
+=============  ==========  ==============================  ======================
+
+``rob_chan`` is hardened once and placed eight times. The top holds two
+halves (``u_half_0``, ``u_half_1``, module ``rob_half``), the APB slave and
+the register file.
+
+RTL units
+---------
+
+One module a file, in ``rtl/``.
+
+===================  ==========  =============================================
+module               clock       contents
+===================  ==========  =============================================
+rob_chan             all         partition: clock muxes, two lanes, core side
+rob_lane_rx          rclk        input register, beat alignment, burst sorting,
+                                 buffer writes, write pointer, reset done
+rob_lane_buf         rclk/core   24 x 64 buffer, written on rclk, read on core
+rob_lane_rd          core_clk    pointer and done synchronizers, read pointer,
+                                 overflow check
+rob_chan_ctrl        core_clk    open sequence, phase, line start, tag pop
+rob_tag_queue        core_clk    16-entry tag queue and check reservation
+rob_chan_out         core_clk    beat register, encoders, ``wr_`` and ``chk_``
+rob_secded_enc       none        Hsiao (72,64) encoder
+rob_top              all         clock muxes, reset synchronizers, partitions,
+                                 halves, APB
+rob_half             core_clk    one half: tag and write band, staging, queue,
+                                 release, 11 SRAMs
+rob_wr_band          core_clk    row-to-macro registers and write steering
+rob_stage            core_clk    staging buffer, bypass lookup, drain, credits
+rob_slot_queue       core_clk    slot flops, youngest table, allocation, pick,
+                                 head
+rob_release          core_clk    SRAM reads, syndrome, correction, R channel
+rob_secded_dec       none        syndrome decode of one word
+rob_apb              apb_clk     APB slave and the APB side of the mailbox
+rob_regs             core_clk    core side of the mailbox and the registers
+rob_sram_128x64      core_clk    wrapper of ``fakeregfile_128x64``
+rob_sync             any         two-flop synchronizer
+rob_rst_sync         any         reset synchronizer, asynchronous assertion
+rob_icg              any         clock gate (ICGx1)
+rob_clk_mux          any         clock multiplexer for scan
+===================  ==========  =============================================
+
+Only ``rob_rst_sync`` has an asynchronous reset, because no ASAP7 scan flop
+has one. Every other register resets synchronously or holds data that a valid
+bit qualifies.
+
+Data flow
+---------
+
+A line is one BL32 burst: 32 beats on each of a channel's two lanes, four
+lane words a lane, and 128 bits a core cycle once both lanes are read
+together. Each group of eight lines shares one check burst of eight 64-bit
+check words. A fully loaded channel therefore delivers 8 lines in 36 cycles,
+and each half 8 lines in 9 cycles, which each R channel must sustain.
+
+#. The scheduler allocates a slot per line at the tail of the half's queue.
+#. For every burst it commands it sends a tag on the channel's own tag lane.
+#. The lane aligns its words by the beat offset, sorts interleaved
+   bank-group halves into bursts, and writes each burst into the elastic
+   buffer; the burst is visible to the core side once complete.
+#. The channel starts the oldest burst of both lanes in its phase slot
+   (``t mod 4 = c``) and pops a tag. Data beats go to the data macros, the
+   recomputed check word to ``u_rchk``; check words go to the half's staging.
+#. A slot with data and check present and ID head is picked, oldest first,
+   one a cycle. Its line is read, checked, corrected and released.
+
+Sizes and margins
+-----------------
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+A burst slot of the buffer is taken when the first group of the burst is
+written and given back when the core side's read pointer, after the fourth
+beat is read, has crossed back to ``rclk``. At full rate and with the slowest
+synchronizer phase, that takes:
+
+======================================================  ======
+step                                                    cycles
+======================================================  ======
+first group written to last group written (bank-group)  5
+write pointer register and two-flop synchronizer        3
+drift (a synchronized pointer holds for a cycle)        1
+lane-to-lane skew (the later lane)                      1
+wait for the channel's phase slot                       3
+four beats read, read pointer register                  4
+two-flop synchronizer back to ``rclk``, drift           3
+total                                                   20
+======================================================  ======
+
+Bursts arrive at most one per 4 cycles on average, but two interleaved reads
+take their slots 2 cycles apart, so 20 cycles hold ``ceil(20/4) + 1 = 6``
+bursts. The floor is therefore 6 bursts, or 24 words, which is the top of the
+accepted range of 8 to 24. We set ``EB_DEPTH = 24``. A buffer of 16 words
+would lose a burst at full rate in the slowest phase, which the phase sweep
+in the testbench shows with the parameter lowered.
+
+Six slots is not a power of two, so the pointers use a 12-state Johnson code
+(a unit-distance code, one bit a step) in place of a binary-reflected Gray
+code. Each pointer is 6 bits.
+
+Tag queue
+~~~~~~~~~
+
+A tag waits from command issue to its burst's start: the DRAM read latency
+(up to about 40 cycles at 8533 with the PHY), the lane buffer (up to 20) and
+the two-cycle tag pipeline. At one burst per 4 cycles that is 16 tags, so
+``TAGQ_DEPTH = 16``. The readies leave room for the 3 tags that can be in
+flight between the top's ports and the queue.
+
+Check reservation and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A check word is reserved from its tag to its drain from staging into
+``u_xchk``: about 40 + 20 + 4 cycles of travel and up to 16 of drain, against
+one check burst per 36 cycles on a loaded channel, so two bursts (16 words)
+must be outstanding per channel. The half's staging holds every word that its
+four channels can have reserved, 64 entries, so no word waits in a partition
+for room, and the read stage takes a word from staging by slot when
+``u_xchk`` does not hold it yet. A staging of 32 entries with credits would
+let 64 words arriving in 8 cycles wait about 25 cycles in the partitions
+while their lines sit eligible but for check present.
+
+Release pipeline
+~~~~~~~~~~~~~~~~
+
+=====  ==========================================================
+stage  work
+=====  ==========================================================
+P      pick over 128 slots, slot register
+S      SRAM read of 8 data, ``u_rchk``, ``u_xchk``, ``u_queue``;
+       staging lookup by slot
+D      syndrome of the 8 words, decode to flip masks, register
+C      correction, poison, error events, register
+O      R channel output register and one skid entry
+=====  ==========================================================
+
+The R channel's ready arrives 420 ps into the cycle, too late for the pick,
+so every stage advances on one registered enable taken from the skid buffer.
+During a stall the SRAMs re-read the address of the line in stage D, so their
+outputs stay valid. A slot is freed only after its line has left stage D.
+
+Cell counts
+~~~~~~~~~~~
+
+To be filled from the first synthesis of each level.
+
+Clocks
+------
+
+=============  ==========  ==========  ========================================
+clock          source      period      modes
+=============  ==========  ==========  ========================================
+``core_clk``   SoC PLL     937 ps      func
+``rclk_0`` ..  PHY lanes   937 ps      func
+``rclk_15``
+``apb_clk``    top only    10 ns       func
+``scan_clk``   port        10 ns       shift
+=============  ==========  ==========  ========================================
+
+Each level muxes its own clocks to ``scan_clk`` under ``test_mode``
+(``rob_chan``: ``core_clk`` and both ``rclk``; ``rob_top``: ``core_clk`` and
+``apb_clk``). In the shift mode ``test_mode`` and ``scan_en`` are 1 by case
+analysis; in func both are 0.
+
+The crossings are the lane buffers (pointers both ways, the offset setting
+and the done flags), the lane reset synchronizers, the core reset into the
+APB domain and the APB mailbox. Each pointer bit is bounded by
+``set_max_delay`` 700 ps with the hold check cut.
+
+Floorplan
+---------
+
+``rob_chan`` is a 2:1 rectangle at 56% utilization, about 105 x 53 um, with
+lane 0's pins on the west half of the south edge and lane 1's on the east
+half, each group in the PHY's byte-lane order with its ``rclk`` pin in the
+middle. The north edge carries ``tag_``, ``wr_``, ``chk_``, ``cfg_``,
+``sts_`` and ``core_clk``; scan and reset pins are on the west edge. Routing
+is M1 to M6, and every third M6 track is blocked for the top's DFI buses.
+
+``rob_top`` is about 940 x 150 um. The eight partitions sit in one row along
+the south edge, channel 0 at the west, at most 12 um apart. Above each half's
+four partitions is the write band (about 40 um), and above it the half's 11
+SRAMs are spread along the half about one every 40 um, ``u_rchk``,
+``u_xchk`` and ``u_queue`` in the middle, pins facing south to the band.
+``sched_`` and ``core_clk`` are in the middle of the north edge, the R
+channels above their halves, APB, resets and scan on the west.

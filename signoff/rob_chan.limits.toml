@@ -1,0 +1,33 @@
+# Channel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000                 # ceiling: twice the planned 23,000
+
+[timing]
+max_delay_ns = 0.7            # each Gray pointer bit
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.937
+
+[[timing.clock]]
+name = "rclk*"
+modes = ["func"]
+period_ns = 0.937
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+
+[limits]
+ir_drop_pct = 1.0             # this level's share of 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
