@@ -24,7 +24,7 @@ name                      value    meaning
 ``IDS``                   64       AXI IDs (``rid`` is 6 bits)
 ``TAGQ_DEPTH``            16       tag queue entries a channel
 ``CHK_RESERVE``           16       check words a channel may hold reserved
-``STAGE_DEPTH``           64       staging entries a half (4 x 16)
+``CHK_DEPTH``             16       check buffer words a channel
 ``QUIET_CYCLES``          64       ``lane_rvalid`` low time that opens a lane
 ========================  =======  ==========================================
 
@@ -191,9 +191,17 @@ port              width  dir  meaning
 ``wr_ecc_valid``  1      out  the recomputed check word of a finished line
 ``wr_ecc_slot``   7      out  its slot
 ``wr_ecc``        64     out  check byte *w* in ``[8w+7:8w]``
-``chk_valid``     2      out  received check word *i* of this cycle is valid
+``chk_valid``     2      out  check word *i* entered the check buffer
 ``chk_slot``      14     out  its slot, ``[7i+6:7i]``
-``chk_word``      128    out  the words, ``[64i+63:64i]``
+``chk_pending``   1      out  the check buffer holds an undrained word
+``chk_grant``     1      in   drain one word
+``chk_dvalid``    1      out  the drained word, the cycle after the grant
+``chk_dslot``     7      out  its slot
+``chk_dword``     64     out  the word
+``lk_valid``      1      in   look up a slot's check word
+``lk_slot``       7      in   the slot
+``lk_hit``        1      out  the buffer held it, the cycle after the lookup
+``lk_word``       64     out  the word
 ``cfg_offset``    6      in   beat offset of lane *i* in ``[3i+2:3i]``
 ``cfg_phase``     1      in   high in the channel's start cycles (one in four)
 ``sts_open``      1      out  the channel is open
@@ -235,8 +243,9 @@ oldest burst of both lanes is visible. The start
 pops the oldest tag. For a data tag, beat *k* (the two lanes' word *k*) leaves
 on ``wr_*`` at *t+k+2*, and the check word recomputed over the eight 64-bit
 words leaves on ``wr_ecc_*`` at *t+5*, with beat 3. For a check tag, words *2k* and *2k+1*
-(lane 0 and lane 1 word *k*) leave on ``chk_*`` at *t+k+2*, each flagged by its
-mask bit. A burst that finds the tag queue empty is read out, dropped, and
+(lane 0 and lane 1 word *k*) enter the channel's check buffer at the end of
+*t+k+1*, each only if its mask bit is set, and their slots are reported on
+``chk_valid`` and ``chk_slot`` in *t+k+2*. A burst that finds the tag queue empty is read out, dropped, and
 counted (``sts_drop``). A started burst never stalls.
 
 Word *w* of a line is lane ``w mod 2``, word ``w / 2`` of the burst, so data
@@ -261,14 +270,30 @@ word *w* are byte *w* of the line's check word.
 Received check words
 ~~~~~~~~~~~~~~~~~~~~
 
-Each valid ``chk_*`` word is registered in the top's band and enters the
-half's staging buffer in the next cycle, and the slot's check word is present
-from the cycle after that. Staging drains into ``u_xchk`` one word a cycle,
-round robin over the channels. The top keeps each channel's reservation: a
-check tag accepted at the port adds the number of its mask bits, and each
-drained word of the channel takes one off. ``sched_tag_cready`` is high while
-the reservation is at most ``CHK_RESERVE`` - 8, so any check tag fits.
-Staging holds 16 words for each channel, so a word never waits for room.
+Check words stay in their channel's check buffer (``CHK_DEPTH`` words) until
+they are drained into ``u_xchk``. The top registers each slot report on
+``chk_valid`` and ``chk_slot`` and sets the slot's check present at the end of
+the next cycle, so a word whose report is in cycle *r* is present from *r+2*.
+A report is dropped, and counted in ``PROTO_CNT``, when its slot is not
+allocated, already has its check present, or is named by an earlier report of
+the same cycle (lower channel first, then word 0 before word 1).
+
+Each half drains one word a cycle. It grants one of its channels with
+``chk_pending`` high, round robin, in cycle *g*; the partition shows its oldest
+undrained word on ``chk_d*`` in *g+1*, and the top writes it into ``u_xchk`` at
+the end of *g+1*. The partition keeps the word, and finds it on lookups, until
+the end of *g+2*. The read stage looks the picked slot up in the half's four
+check buffers in the cycle in which it reads ``u_xchk``; a buffer that holds
+the word answers on ``lk_hit`` and ``lk_word`` in the next cycle, and its word
+is used in place of the SRAM's. Because a word leaves its buffer only after
+the edge that writes it into ``u_xchk``, every lookup finds the word in one of
+the two.
+
+The top keeps each channel's reservation: a check tag accepted at the port
+adds the number of its mask bits, and each grant of the channel takes one
+off. ``sched_tag_cready`` is high while the reservation is at most
+``CHK_DEPTH`` - 8, so any check tag fits, and a check word never waits for
+room or for a credit.
 
 Pairing, pick and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,10 +348,12 @@ a tag and its burst in the same cycle              a tag accepted at the port in
                                                    that a burst needs it much later
 a burst with no tag                                read out and dropped, ``DROP_CNT`` of the channel counts
                                                    it, the next burst takes the next tag
-two check words for one slot                       the later word is dropped if the slot's check is already
-                                                   present or is entering in the same cycle (lower channel,
-                                                   then lower word, wins); ``PROTO_CNT`` counts it
-a check word for a slot that is not allocated      dropped, ``PROTO_CNT`` counts it
+two check words for one slot                       the report of the later word is dropped and counted in
+                                                   ``PROTO_CNT``; both words still reach ``u_xchk``, and the
+                                                   line is checked against one of them (which one is free)
+a check word for a slot that is not allocated      its report is dropped and counted in ``PROTO_CNT``; the
+                                                   word still reaches ``u_xchk``, so the slot's next line may
+                                                   be checked against it (which word is free)
 a data line for a slot that is not allocated or    written to the SRAMs (it is already under way), present
 whose data is present                              is not changed, ``PROTO_CNT`` counts it
 a check word for a slot whose line is being        the pick waits for check present, so this cannot be
@@ -397,8 +424,8 @@ it is asserted:
 
 * ``sched_alloc_ready``, ``sched_tag_dready``, ``sched_tag_cready`` and
   ``axiH_rvalid`` are low; no allocation, tag or line is accepted or offered.
-* Every slot becomes free, both queues empty, the tag queues empty, the
-  staging buffers empty, and every count and log in the core domain clears
+* Every slot becomes free, both queues empty, the tag queues and check
+  buffers empty, and every count and log in the core domain clears
   except ``CHAN_CFG``, which also resets to 0.
 * Each lane's reset synchronizer is asserted at once, whether or not its
   ``rclk`` runs; the lane's registers reset on its next ``rclk`` edges.

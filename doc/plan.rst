@@ -40,14 +40,16 @@ rob_lane_rd          core_clk    pointer and done synchronizers, read pointer,
                                  overflow check
 rob_chan_ctrl        core_clk    open sequence, phase, line start, tag pop
 rob_tag_queue        core_clk    16-entry tag queue and check reservation
-rob_chan_out         core_clk    beat register, encoders, ``wr_`` and ``chk_``
+rob_chan_out         core_clk    beat register, encoders, ``wr_`` outputs
+rob_chk_buf          core_clk    check buffer: 16 words, slot reports, lookup,
+                                 drain
 rob_secded_enc       none        Hsiao (72,64) encoder
 rob_top              all         clock muxes, reset synchronizers, partitions,
                                  halves, APB
-rob_half             core_clk    one half: tag and write band, staging, queue,
-                                 release, 11 SRAMs
+rob_half             core_clk    one half: tag and write band, check drain,
+                                 queue, release, 11 SRAMs
 rob_wr_band          core_clk    row-to-macro registers and write steering
-rob_stage            core_clk    staging buffer, bypass lookup, drain, credits
+rob_stage            core_clk    check reports, drain arbiter, lookup select
 rob_slot_queue       core_clk    slot flops, youngest table, allocation, pick,
                                  head
 rob_release          core_clk    SRAM reads, syndrome, correction, R channel
@@ -81,7 +83,8 @@ and each half 8 lines in 9 cycles, which each R channel must sustain.
    buffer; the burst is visible to the core side once complete.
 #. The channel starts the oldest burst of both lanes in its phase slot
    (``t mod 4 = c``) and pops a tag. Data beats go to the data macros, the
-   recomputed check word to ``u_rchk``; check words go to the half's staging.
+   recomputed check word to ``u_rchk``; check words wait in the channel's
+   check buffer until the half drains them into ``u_xchk``.
 #. A slot with data and check present and ID head is picked, oldest first,
    one a cycle. Its line is read, checked, corrected and released.
 
@@ -129,18 +132,22 @@ the two-cycle tag pipeline. At one burst per 4 cycles that is 16 tags, so
 ``TAGQ_DEPTH = 16``. The readies leave room for the 3 tags that can be in
 flight between the top's ports and the queue.
 
-Check reservation and staging
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Check buffer and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A check word is reserved from its tag to its drain from staging into
-``u_xchk``: about 40 + 20 + 4 cycles of travel and up to 16 of drain, against
-one check burst per 36 cycles on a loaded channel, so two bursts (16 words)
-must be outstanding per channel. The half's staging holds every word that its
-four channels can have reserved, 64 entries, so no word waits in a partition
-for room, and the read stage takes a word from staging by slot when
-``u_xchk`` does not hold it yet. A staging of 32 entries with credits would
-let 64 words arriving in 8 cycles wait about 25 cycles in the partitions
-while their lines sit eligible but for check present.
+A check word is reserved from its tag to its drain into ``u_xchk``: about 40
++ 20 + 4 cycles of travel and up to 16 of drain, against one check burst per
+36 cycles on a loaded channel, so two bursts (16 words) must be outstanding
+per channel. Each partition's check buffer holds its 16 reserved words, so a
+word never waits for room. ``u_xchk`` takes one word a cycle while a half's
+four channels can deliver eight, so the read stage looks the slot up in the
+four buffers while it reads ``u_xchk``. A staging of 32 words in the top with
+credits would have let 64 words arriving in 8 cycles wait about 25 cycles in
+the partitions while their lines sat eligible but for check present, and a
+64-word staging in the top cost about 21,000 cells a half at the first
+synthesis (5,300 flops, a 64-way compare and two 64-to-1 word selects). In the
+partitions the same words cost about 1,200 flops each, and the requirements
+put the buffer of received check bursts there.
 
 Release pipeline
 ~~~~~~~~~~~~~~~~
@@ -150,7 +157,7 @@ stage  work
 =====  ==========================================================
 P      pick over 128 slots, slot register
 S      SRAM read of 8 data, ``u_rchk``, ``u_xchk``, ``u_queue``;
-       staging lookup by slot
+       lookup of the slot in the half's four check buffers
 D      syndrome of the 8 words, decode to flip masks, register
 C      correction, poison, error events, register
 O      R channel output register and one skid entry
