@@ -1,0 +1,54 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc vt_suffix {vt} {
+  return [dict get {LVT L RVT R SLVT SL} $vt]
+}
+
+# Threshold flavours present in a netlist; LVT always, for the scan flops and taps
+proc netlist_vts {netlist} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set vts {LVT}
+  foreach {vt tag} {RVT _75t_R SLVT _75t_SL} {
+    if {[regexp "${tag}\[ \\\\\]" $text]} {
+      lappend vts $vt
+    }
+  }
+  return $vts
+}
+
+proc read_asap7_lefs {vts {extra {}}} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[vt_suffix $vt]_1x_220121a.lef
+  }
+  foreach lef $extra {
+    read_lef $lef
+  }
+}
+
+# Slow and fast corners; a macro with a single view is read into both
+proc read_asap7_libs {vts {corners {slow fast}} {macro_views {}}} {
+  global platform
+  define_corners {*}$corners
+  foreach corner $corners {
+    set pvt [dict get {slow SS fast FF} $corner]
+    foreach vt $vts {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+      }
+    }
+    foreach view $macro_views {
+      read_liberty -corner $corner [string map [list %CORNER% $corner] $view]
+    }
+  }
+}
+
+proc set_slow_corner_derates {} {
+  set_timing_derate -late 1.05
+  set_timing_derate -early 0.95
+}

@@ -1,0 +1,1 @@
+set_routing_layers -signal M1-M7
