@@ -1,0 +1,117 @@
+# CLOCKS
+create_clock -name core_clk -period 937 [get_ports core_clk]
+for {set lane 0} {$lane < 16} {incr lane} {
+    create_clock -name rclk_$lane -period 937 [get_ports "rclk\[$lane\]"]
+}
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Functional mode: the clock muxes pass core_clk and apb_clk, and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# scan_clk is parked low outside test. The clock muxes are mapped with a
+# hazard-free cover that has a term of both clocks, and without this the timer
+# takes scan_clk there for a gate on the functional clocks.
+set_case_analysis 0 [get_ports scan_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The register-file macro has a single typical view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# LANE PORTS
+for {set lane 0} {$lane < 16} {incr lane} {
+    set names {}
+    for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 64} {incr bit} {
+        lappend names "lane_rdata\[$bit\]"
+    }
+    lappend names "lane_rvalid\[$lane\]"
+    set_input_delay -clock rclk_$lane -max 360 [get_ports $names]
+    set_input_delay -clock rclk_$lane -min 60 [get_ports $names]
+}
+
+# SCHEDULER AND READ DATA PORTS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set core_inputs [get_ports -filter "direction == input" {sched_* axi*_rready}]
+set core_outputs [get_ports -filter "direction == output" {sched_* axi*}]
+
+set_input_delay {*}$core -max 420 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 470 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# APB PORTS
+set apb [at_mean_arrival apb_clk]
+set apb_inputs [get_ports -filter "direction == input" {apb_p*}]
+set apb_outputs [get_ports -filter "direction == output" {apb_p*}]
+set_input_delay {*}$apb -max 5000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 5000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# SCAN PORTS
+# Each chain is timed against its own clock: chains 0 and 1 are the top's
+# core_clk and apb_clk chains, chain 2 + 3c + i is chain i of u_chan_c.
+set chain_clocks {core_clk apb_clk}
+for {set channel 0} {$channel < 8} {incr channel} {
+    lappend chain_clocks core_clk rclk_[expr {2 * $channel}] rclk_[expr {2 * $channel + 1}]
+}
+set chain 0
+foreach clock $chain_clocks {
+    set chain_clock [at_mean_arrival $clock]
+    set budget [expr {$clock eq "apb_clk" ? {5000 5000} : {420 470}}]
+    set_input_delay {*}$chain_clock -max [lindex $budget 0] [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_clock -max [lindex $budget 1] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+    incr chain
+}
+
+# RESETS
+set core_reset_sync [get_cells -hierarchical "*u_core_rst_sync.sync_q* *u_core_rst_apb_sync.sync_q*"]
+set apb_reset_sync [get_cells -hierarchical "*u_apb_rst_sync.sync_q*"]
+
+# Both resets are asynchronous at the pins and assert their synchronizers
+# at once, in the core domain and in the APB domain.
+set_max_delay 700 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay 700 -ignore_clock_latency -from [get_ports apb_rst_n] -to $apb_reset_sync
+set_false_path -hold -from [get_ports apb_rst_n] -to $apb_reset_sync
+
+# MAILBOX CROSSINGS
+set request [get_cells -hierarchical "*u_apb.mb_req*"]
+set request_sync [get_cells -hierarchical "*u_regs.u_req_sync.sync_q1*"]
+set ack [get_cells -hierarchical "*u_regs.mb_ack*"]
+set ack_sync [get_cells -hierarchical "*u_apb.u_ack_sync.sync_q1*"]
+set held [get_cells -hierarchical "*u_apb.mb_write* *u_apb.mb_addr* *u_apb.mb_wdata*"]
+set core_side [get_cells -hierarchical "*u_regs.*"]
+set read_data [get_cells -hierarchical "*u_regs.mb_rdata*"]
+set apb_read [get_cells -hierarchical "*u_apb.apb_prdata*"]
+
+# Request and acknowledge levels into their two-flop synchronizers.
+set_max_delay 700 -ignore_clock_latency -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
+set_max_delay 700 -ignore_clock_latency -from $ack -to $ack_sync
+set_false_path -hold -from $ack -to $ack_sync
+
+# Address, data and direction are held from before the request rises until
+# the acknowledge is back, so the core side samples them settled.
+set_max_delay 700 -ignore_clock_latency -from $held -to $core_side
+set_false_path -hold -from $held -to $core_side
+
+# Read data is held from before the acknowledge rises until the request falls.
+set_max_delay 700 -ignore_clock_latency -from $read_data -to $apb_read
+set_false_path -hold -from $read_data -to $apb_read
