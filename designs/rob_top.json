@@ -11,6 +11,7 @@
   "rtl/rob_lane_rd.v",
   "rtl/rob_tag_queue.v",
   "rtl/rob_chan_ctrl.v",
+  "rtl/rob_chk_buf.v",
   "rtl/rob_chan_out.v",
   "rtl/rob_chan.v",
   "rtl/rob_sram_128x64.v",

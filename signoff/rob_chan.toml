@@ -15,6 +15,29 @@ sdc = ["flow/sdc/rob_chan_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/rob_chan_shift.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "lane_*"
+modes = ["func"]
+input_ns = [0.06, 0.36]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

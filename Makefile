@@ -1,0 +1,39 @@
+# Wynyard-ROB build
+BUILD   ?= build
+THREADS ?= 8
+LEVELS  := rob_chan rob_top
+
+include tools/synth.mk
+include tools/layout.mk
+
+.PHONY: all ci bench early model signoff clean
+
+all: $(BUILD)/rob_chan/place.def $(BUILD)/rob_top/place.def
+
+# CI: sources, bench, rob_chan through global placement, equivalence, early sign-off, floorplan check
+ci:
+	bash scripts/ci_steps.sh
+
+bench:
+	signoff run signoff/rob_top.toml --only lock,design,bench --out $(BUILD)/signoff_bench/rob_top
+
+early: $(BUILD)/rob_chan/place.def $(BUILD)/rob_top/synth.v
+	signoff run signoff/rob_chan.toml --early $(BUILD)/rob_chan/place.def --out $(BUILD)/signoff_early/rob_chan
+	signoff run signoff/rob_top.toml --early $(BUILD)/rob_top/synth.v --out $(BUILD)/signoff_early/rob_top
+
+model:
+	$(MAKE) -C model model
+
+clean:
+	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_*
+
+# Placed rob_chan: no unconstrained endpoint, no constraint that matches nothing,
+# every instance placed, macros in the die, every supply pin on a supply net
+.PHONY: check-place-rob_chan
+check-place-rob_chan: $(BUILD)/rob_chan/place.def
+	CHECK_LEVEL=rob_chan BUILD=$(BUILD) openroad -exit -no_init scripts/check_place.tcl \
+		>$(BUILD)/rob_chan/check_place.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL)|failed$$" $(BUILD)/rob_chan/check_place.log; \
+		if grep -E "STA-0349|STA-0473|not found" $(BUILD)/rob_chan/check_place.log; then \
+			echo "FAIL sdc: a constraint matches nothing"; exit 1; fi; \
+		exit $$status
