@@ -1,7 +1,8 @@
-// Channel partition: two lanes, their elastic buffers and the core-side line start.
+// Channel partition: two lanes, their elastic buffers, the core-side line start and the check buffer.
 module rob_chan #(
   parameter EB_DEPTH     = 24,
   parameter TAGQ_DEPTH   = 16,
+  parameter CHK_DEPTH    = 16,
   parameter QUIET_CYCLES = 64
 ) (
   input          core_clk,
@@ -23,7 +24,15 @@ module rob_chan #(
   output [63:0]  wr_ecc,
   output [1:0]   chk_valid,
   output [13:0]  chk_slot,
-  output [127:0] chk_word,
+  output         chk_pending,
+  input          chk_grant,
+  output         chk_dvalid,
+  output [6:0]   chk_dslot,
+  output [63:0]  chk_dword,
+  input          lk_valid,
+  input  [6:0]   lk_slot,
+  output         lk_hit,
+  output [63:0]  lk_word,
   input  [5:0]   cfg_offset,
   input          cfg_phase,
   output         sts_open,
@@ -258,6 +267,10 @@ module rob_chan #(
   assign sts_open = open;
 
   // OUTPUT
+  wire [1:0]   chk_wen;
+  wire [13:0]  chk_wslot;
+  wire [127:0] chk_wword;
+
   rob_chan_out u_out (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -276,9 +289,31 @@ module rob_chan #(
     .wr_ecc_valid (wr_ecc_valid),
     .wr_ecc_slot  (wr_ecc_slot),
     .wr_ecc       (wr_ecc),
-    .chk_valid    (chk_valid),
-    .chk_slot     (chk_slot),
-    .chk_word     (chk_word)
+    .chk_wen      (chk_wen),
+    .chk_wslot    (chk_wslot),
+    .chk_wword    (chk_wword)
+  );
+
+  // CHECK BUFFER
+  rob_chk_buf #(
+    .DEPTH (CHK_DEPTH)
+  ) u_chk_buf (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .wr_valid    (chk_wen),
+    .wr_slot     (chk_wslot),
+    .wr_word     (chk_wword),
+    .chk_valid   (chk_valid),
+    .chk_slot    (chk_slot),
+    .chk_pending (chk_pending),
+    .chk_grant   (chk_grant),
+    .chk_dvalid  (chk_dvalid),
+    .chk_dslot   (chk_dslot),
+    .chk_dword   (chk_dword),
+    .lk_valid    (lk_valid),
+    .lk_slot     (lk_slot),
+    .lk_hit      (lk_hit),
+    .lk_word     (lk_word)
   );
 
 endmodule

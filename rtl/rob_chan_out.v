@@ -1,4 +1,4 @@
-// Channel output: beat register, check bit encoders and the wr_ and chk_ registers.
+// Channel output: beat register, check bit encoders, wr_ registers and the check buffer write.
 module rob_chan_out (
   input          clk,
   input          rst_n,
@@ -17,9 +17,9 @@ module rob_chan_out (
   output         wr_ecc_valid,
   output [6:0]   wr_ecc_slot,
   output [63:0]  wr_ecc,
-  output [1:0]   chk_valid,
-  output [13:0]  chk_slot,
-  output [127:0] chk_word
+  output [1:0]   chk_wen,
+  output [13:0]  chk_wslot,
+  output [127:0] chk_wword
 );
 
   // BEAT REGISTER
@@ -64,10 +64,8 @@ module rob_chan_out (
   // OUTPUT REGISTERS
   reg         wr_valid_q;
   reg         ecc_valid_q;
-  reg [1:0]   chk_valid_q;
   reg [1:0]   beat_out_q;
   reg [6:0]   line_slot_q;
-  reg [13:0]  chk_slot_q;
   reg [127:0] data_q;
   reg [47:0]  ecc_part_q;
   reg [63:0]  ecc_q;
@@ -79,11 +77,9 @@ module rob_chan_out (
     if (!rst_n) begin
       wr_valid_q  <= 1'b0;
       ecc_valid_q <= 1'b0;
-      chk_valid_q <= 2'b00;
     end else begin
       wr_valid_q  <= data_beat;
       ecc_valid_q <= data_beat & (beat_index_q == 2'd3);
-      chk_valid_q <= {2{check_beat}} & {line_mask[odd_word], line_mask[even_word]};
     end
   end
 
@@ -99,9 +95,6 @@ module rob_chan_out (
     if (data_beat & (beat_index_q == 2'd3)) begin
       ecc_q <= {lane1_check, lane0_check, ecc_part_q};
     end
-    if (check_beat) begin
-      chk_slot_q <= {odd_slot, even_slot};
-    end
   end
 
   assign wr_valid     = wr_valid_q;
@@ -111,8 +104,10 @@ module rob_chan_out (
   assign wr_ecc_valid = ecc_valid_q;
   assign wr_ecc_slot  = line_slot_q;
   assign wr_ecc       = ecc_q;
-  assign chk_valid    = chk_valid_q;
-  assign chk_slot     = chk_slot_q;
-  assign chk_word     = data_q;
+
+  // CHECK BUFFER WRITE
+  assign chk_wen   = {2{check_beat}} & {line_mask[odd_word], line_mask[even_word]};
+  assign chk_wslot = {odd_slot, even_slot};
+  assign chk_wword = beat_data_q;
 
 endmodule
