@@ -1,4 +1,4 @@
-// One half of the reorder buffer: tag and write band, staging, slot queue, release and SRAMs.
+// One half of the reorder buffer: tag and write band, check drain, slot queue, release and SRAMs.
 module rob_half (
   input          core_clk,
   input          rst_n,
@@ -27,7 +27,15 @@ module rob_half (
   input  [255:0] wr_ecc,
   input  [7:0]   chk_valid,
   input  [55:0]  chk_slot,
-  input  [511:0] chk_word,
+  input  [3:0]   chk_pending,
+  output [3:0]   chk_grant,
+  input  [3:0]   chk_dvalid,
+  input  [27:0]  chk_dslot,
+  input  [255:0] chk_dword,
+  output         lk_valid,
+  output [6:0]   lk_slot,
+  input  [3:0]   lk_hit,
+  input  [255:0] lk_word,
   output         rvalid,
   input          rready,
   output [511:0] rdata,
@@ -48,7 +56,6 @@ module rob_half (
 
   // TAG PIPE
   wire [3:0] drain_ch;
-  wire [7:0] drop_ch;
 
   rob_tag_pipe u_tag_pipe (
     .core_clk    (core_clk),
@@ -64,8 +71,7 @@ module rob_half (
     .tag_slot    (tag_slot),
     .tag_mask    (tag_mask),
     .tag_ready   (tag_ready),
-    .drain_ch    (drain_ch),
-    .drop_ch     (drop_ch)
+    .drain_ch    (drain_ch)
   );
 
   // WRITE BAND
@@ -98,38 +104,39 @@ module rob_half (
     .dp_set_slot  (dp_set_slot)
   );
 
-  // STAGING
+  // CHECK DRAIN AND LOOKUP
   wire [127:0] slot_valid;
   wire [127:0] slot_cp;
   wire [127:0] cp_set;
+  wire [3:0]   drop_count;
   wire         x_wr_en;
   wire [6:0]   x_wr_addr;
   wire [63:0]  x_wr_data;
-  wire [3:0]   drop_count;
-  wire         lk_valid;
-  wire [6:0]   lk_slot;
-  wire         lk_hit;
-  wire [63:0]  lk_word;
+  wire         lk_found;
+  wire [63:0]  lk_found_word;
 
   rob_stage u_stage (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .chk_valid  (chk_valid),
-    .chk_slot   (chk_slot),
-    .chk_word   (chk_word),
-    .slot_valid (slot_valid),
-    .slot_cp    (slot_cp),
-    .cp_set     (cp_set),
-    .x_wr_en    (x_wr_en),
-    .x_wr_addr  (x_wr_addr),
-    .x_wr_data  (x_wr_data),
-    .drain_ch   (drain_ch),
-    .drop_ch    (drop_ch),
-    .drop_count (drop_count),
-    .lk_valid   (lk_valid),
-    .lk_slot    (lk_slot),
-    .lk_hit     (lk_hit),
-    .lk_word    (lk_word)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .chk_valid     (chk_valid),
+    .chk_slot      (chk_slot),
+    .slot_valid    (slot_valid),
+    .slot_cp       (slot_cp),
+    .cp_set        (cp_set),
+    .drop_count    (drop_count),
+    .chk_pending   (chk_pending),
+    .chk_grant     (chk_grant),
+    .chk_dvalid    (chk_dvalid),
+    .chk_dslot     (chk_dslot),
+    .chk_dword     (chk_dword),
+    .drain_ch      (drain_ch),
+    .x_wr_en       (x_wr_en),
+    .x_wr_addr     (x_wr_addr),
+    .x_wr_data     (x_wr_data),
+    .lk_hit        (lk_hit),
+    .lk_word       (lk_word),
+    .lk_found      (lk_found),
+    .lk_found_word (lk_found_word)
   );
 
   // SLOT QUEUE
@@ -193,8 +200,8 @@ module rob_half (
     .queue_rd    (queue_rd),
     .lk_valid    (lk_valid),
     .lk_slot     (lk_slot),
-    .lk_hit      (lk_hit),
-    .lk_word     (lk_word),
+    .lk_hit      (lk_found),
+    .lk_word     (lk_found_word),
     .rvalid      (rvalid),
     .rready      (rready),
     .rdata       (rdata),

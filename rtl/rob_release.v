@@ -34,57 +34,51 @@ module rob_release (
   output [31:0]  ev_log_addr
 );
 
-  reg          adv_q;
+  // ADVANCE COPIES
+  // Each copy loads the same next state and drives one local group, so
+  // synthesis must keep them apart. Word w's copy drives word w of the C and
+  // O registers, the slot copy the S and D registers and the SRAM address,
+  // the control copy the line's other C and O registers, and the pick copy
+  // the slot queue.
+  reg  [7:0]   adv_word_q;
+  reg          adv_slot_q;
+  reg          adv_ctrl_q;
+  reg          adv_pick_q;
 
   // STAGE S
   reg          d_valid;                // line whose reads the SRAMs show
   reg  [6:0]   d_slot;
 
   // While stalled, the SRAMs re-read the line in D so their outputs stay valid.
-  assign rd_en    = adv_q ? pick_valid : d_valid;
-  assign rd_addr  = adv_q ? pick_slot : d_slot;
+  assign rd_en    = adv_slot_q ? pick_valid : d_valid;
+  assign rd_addr  = adv_slot_q ? pick_slot : d_slot;
   assign lk_valid = rd_en;
   assign lk_slot  = rd_addr;
 
   always @(posedge core_clk) begin
     if (!rst_n)
       d_valid <= 1'b0;
-    else if (adv_q)
+    else if (adv_slot_q)
       d_valid <= pick_valid;
   end
 
   always @(posedge core_clk) begin
-    if (adv_q)
+    if (adv_slot_q)
       d_slot <= pick_slot;
   end
 
   // STAGE D
+  // Only the syndromes are registered here. The lookup answer arrives late
+  // from the partitions, which leaves no room for the decode in this cycle.
+  wire [25:0]  unused_queue_rd = queue_rd[63:38];
   wire [63:0]  received = lk_hit ? lk_word : xchk_rd;
   wire [63:0]  syndrome = rchk_rd ^ received;
-  wire [511:0] flip;
-  wire [7:0]   single;
-  wire [7:0]   uncorrectable;
-
-  genvar w;
-  generate
-    for (w = 0; w < 8; w = w + 1) begin : g_word
-      rob_secded_dec u_dec (
-        .syndrome      (syndrome[8*w +: 8]),
-        .flip          (flip[64*w +: 64]),
-        .single        (single[w]),
-        .uncorrectable (uncorrectable[w])
-      );
-    end
-  endgenerate
 
   reg          c_valid;
   reg  [6:0]   c_slot;
   reg  [5:0]   c_rid;
   reg  [31:0]  c_addr;
   reg  [511:0] c_data;
-  reg  [511:0] c_flip;
-  reg  [7:0]   c_single;
-  reg  [7:0]   c_unc;
   reg  [63:0]  c_syn;
   reg          done_q;
   reg  [6:0]   done_slot_q;
@@ -94,35 +88,57 @@ module rob_release (
       c_valid <= 1'b0;
       done_q  <= 1'b0;
     end else begin
-      if (adv_q)
+      if (adv_ctrl_q)
         c_valid <= d_valid;
-      done_q <= adv_q & d_valid;
+      done_q <= adv_ctrl_q & d_valid;
     end
   end
 
   always @(posedge core_clk) begin
-    if (adv_q) begin
-      c_slot   <= d_slot;
-      c_rid    <= queue_rd[5:0];
-      c_addr   <= queue_rd[37:6];
-      c_data   <= data_rd;
-      c_flip   <= flip;
-      c_single <= single;
-      c_unc    <= uncorrectable;
-      c_syn    <= syndrome;
+    if (adv_ctrl_q) begin
+      c_slot <= d_slot;
+      c_rid  <= queue_rd[5:0];
+      c_addr <= queue_rd[37:6];
     end
     done_slot_q <= d_slot;
   end
+
+  genvar w;
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_word_c
+      always @(posedge core_clk) begin
+        if (adv_word_q[w]) begin
+          c_data[64*w +: 64] <= data_rd[64*w +: 64];
+          c_syn[8*w +: 8]    <= syndrome[8*w +: 8];
+        end
+      end
+    end
+  endgenerate
 
   assign done_valid = done_q;
   assign done_slot  = done_slot_q;
 
   // STAGE C
+  wire [511:0] flip;
+  wire [7:0]   c_single;
+  wire [7:0]   c_unc;
+
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_word_dec
+      rob_secded_dec u_dec (
+        .syndrome      (c_syn[8*w +: 8]),
+        .flip          (flip[64*w +: 64]),
+        .single        (c_single[w]),
+        .uncorrectable (c_unc[w])
+      );
+    end
+  endgenerate
+
   wire [7:0] bad_word  = c_single | c_unc;
   wire       poisoned  = |c_unc;
   wire       corrected = |c_single;
   wire       logged    = |bad_word;
-  wire       c_move    = adv_q & c_valid;
+  wire       c_move    = adv_ctrl_q & c_valid;
 
   reg [2:0] first_bad;
   integer   k;
@@ -145,17 +161,25 @@ module rob_release (
   always @(posedge core_clk) begin
     if (!rst_n)
       o_valid <= 1'b0;
-    else if (adv_q)
+    else if (adv_ctrl_q)
       o_valid <= c_valid;
   end
 
   always @(posedge core_clk) begin
-    if (adv_q) begin
-      o_data <= c_data ^ c_flip;
+    if (adv_ctrl_q) begin
       o_rid  <= c_rid;
       o_resp <= poisoned ? 2'b10 : 2'b00;
     end
   end
+
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_word_o
+      always @(posedge core_clk) begin
+        if (adv_word_q[w])
+          o_data[64*w +: 64] <= c_data[64*w +: 64] ^ flip[64*w +: 64];
+      end
+    end
+  endgenerate
 
   // Error events
   reg        ce_q;
@@ -211,8 +235,8 @@ module rob_release (
   reg  [5:0]   skid_rid;
   reg  [1:0]   skid_resp;
 
-  // A full skid entry stops adv, so no line arrives while it is full.
-  wire         arrive    = adv_q & o_valid;
+  // A full skid entry stops the advance, so no line arrives while it is full.
+  wire         arrive    = adv_ctrl_q & o_valid;
   wire         r_open    = ~r_valid | rready;
   wire         waiting   = skid_valid | arrive;
   wire [511:0] fill_data = skid_valid ? skid_data : o_data;
@@ -253,25 +277,34 @@ module rob_release (
 
   // ADVANCE
   // The enable looks one cycle ahead. A line that leaves O in the next cycle must find room even if rready stays low.
-  wire       o_valid_next = adv_q ? c_valid : o_valid;
+  wire       o_valid_next = adv_ctrl_q ? c_valid : o_valid;
   wire [1:0] held_count   = {1'b0, r_valid} + {1'b0, skid_valid} + {1'b0, arrive};
   wire [1:0] sent_count   = held_count - {1'b0, r_valid};
   wire       adv_if_held  = ~o_valid_next | (held_count <= 2'd1);
   wire       adv_if_sent  = ~o_valid_next | (sent_count <= 2'd1);
+  wire       adv_next     = rready ? adv_if_sent : adv_if_held;
 
   always @(posedge core_clk) begin
-    if (!rst_n)
-      adv_q <= 1'b0;
-    else
-      adv_q <= rready ? adv_if_sent : adv_if_held;
+    if (!rst_n) begin
+      adv_word_q <= 8'b0;
+      adv_slot_q <= 1'b0;
+      adv_ctrl_q <= 1'b0;
+      adv_pick_q <= 1'b0;
+    end else begin
+      adv_word_q <= {8{adv_next}};
+      adv_slot_q <= adv_next;
+      adv_ctrl_q <= adv_next;
+      adv_pick_q <= adv_next;
+    end
   end
 
-  assign adv = adv_q;
+  assign adv = adv_pick_q;
 
   // ASSERTIONS
   always @(posedge core_clk) begin
     if (rst_n) begin
       assert (!(arrive && skid_valid));
+      assert (adv_word_q == {8{adv_ctrl_q}} && adv_slot_q == adv_ctrl_q && adv_pick_q == adv_ctrl_q);
       assert (!(done_valid && d_valid && d_slot == done_slot));
       assert (!(done_valid && pick_valid && pick_slot == done_slot));
     end

@@ -1,29 +1,31 @@
-// Staging of received check words ahead of the u_xchk macro.
+// Check reports, drain arbiter and lookup select of a half's four check buffers.
 module rob_stage (
   input          core_clk,
   input          rst_n,
   input  [7:0]   chk_valid,     // [2c+i] word i of channel c
   input  [55:0]  chk_slot,
-  input  [511:0] chk_word,
   input  [127:0] slot_valid,
   input  [127:0] slot_cp,
   output [127:0] cp_set,
+  output [3:0]   drop_count,    // dropped reports, two cycles late
+  input  [3:0]   chk_pending,
+  output [3:0]   chk_grant,
+  input  [3:0]   chk_dvalid,
+  input  [27:0]  chk_dslot,
+  input  [255:0] chk_dword,
+  output [3:0]   drain_ch,
   output         x_wr_en,
   output [6:0]   x_wr_addr,
   output [63:0]  x_wr_data,
-  output [3:0]   drain_ch,
-  output [7:0]   drop_ch,       // [2c+1:2c] words of channel c dropped, one cycle late
-  output [3:0]   drop_count,    // all dropped words, one cycle late
-  input          lk_valid,
-  input  [6:0]   lk_slot,
-  output         lk_hit,
-  output [63:0]  lk_word
+  input  [3:0]   lk_hit,
+  input  [255:0] lk_word,
+  output         lk_found,
+  output [63:0]  lk_found_word
 );
 
   // BAND REGISTER
-  reg [7:0]   band_valid;
-  reg [55:0]  band_slot;
-  reg [511:0] band_word;
+  reg [7:0]  band_valid;
+  reg [55:0] band_slot;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -35,14 +37,11 @@ module rob_stage (
 
   always @(posedge core_clk) begin
     band_slot <= chk_slot;
-    band_word <= chk_word;
   end
 
-  // FILTER
-  // A word passes when its slot is allocated, has no check word yet, and no
-  // earlier word of the cycle (lower channel, then lower word) names it.
-  reg [7:0] pass;
+  // REPORT FILTER
   reg [7:0] repeat_slot;
+  reg [7:0] pass;
 
   always @(*) begin
     for (int n = 0; n < 8; n = n + 1) begin
@@ -56,94 +55,74 @@ module rob_stage (
     end
   end
 
-  // REGION ROOM
-  // Word 1 of a channel counts word 0 against the room whether or not word 0
-  // passes, so room does not wait for the slot lookups. The two differ only
-  // when the reservation has been broken.
-  reg [19:0] count;    // [5c+4:5c] words held by channel c
-  reg [15:0] head;
-  reg [15:0] tail;
-  reg [7:0] room;
-  reg [7:0] accept;
-  reg [3:0] write_any;
-  reg [3:0] write_both;
-
-  always @(*) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      room[2*c] = (count[5*c +: 5] < 5'd16);
-      room[2*c+1] = band_valid[2*c] ? (count[5*c +: 5] < 5'd15) : (count[5*c +: 5] < 5'd16);
-    end
-    accept = pass & room;
-    for (int c = 0; c < 4; c = c + 1) begin
-      write_any[c] = accept[2*c] | accept[2*c+1];
-      write_both[c] = accept[2*c] & accept[2*c+1];
-    end
-  end
-
-  wire [7:0] drop = band_valid & ~accept;
+  wire [7:0] drop = band_valid & ~pass;
 
   // CHECK PRESENT
-  // Decoded per slot, so the slot's own valid and check-present bits are used
-  // directly instead of through the 128-way selects of the filter.
-  reg [127:0] cp_set_mux;
+  // Decoded per slot, so each slot uses its own valid and check-present flops
+  // rather than the 128-way selects of the filter. A repeated report names a
+  // slot that its first report already sets, so the decode ignores repeats
+  // and stays off the compare chain.
+  reg [127:0] cp_set_dec;
 
   always @(*) begin
     for (int j = 0; j < 128; j = j + 1) begin
-      cp_set_mux[j] = 1'b0;
+      cp_set_dec[j] = 1'b0;
       for (int n = 0; n < 8; n = n + 1) begin
-        cp_set_mux[j] = cp_set_mux[j] | (band_valid[n] & room[n] & ~repeat_slot[n] & (band_slot[7*n +: 7] == j[6:0]));
+        cp_set_dec[j] = cp_set_dec[j] | (band_valid[n] & (band_slot[7*n +: 7] == j[6:0]));
       end
-      cp_set_mux[j] = cp_set_mux[j] & slot_valid[j] & ~slot_cp[j];
+      cp_set_dec[j] = cp_set_dec[j] & slot_valid[j] & ~slot_cp[j];
     end
   end
 
-  assign cp_set = cp_set_mux;
+  assign cp_set = cp_set_dec;
 
-  // DROP COUNTS
-  reg [7:0] drop_ch_q;
-  reg [3:0] drop_count_q;
+  // DROP COUNT
+  // The drops are registered before they are counted, because the slot
+  // selects of the filter leave no room for the adder in the same cycle.
+  reg [7:0] drop_q;
   reg [3:0] drop_sum;
+  reg [3:0] drop_count_q;
 
   always @(*) begin
     drop_sum = 4'd0;
     for (int n = 0; n < 8; n = n + 1) begin
-      drop_sum = drop_sum + {3'd0, drop[n]};
+      drop_sum = drop_sum + {3'd0, drop_q[n]};
     end
   end
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      drop_ch_q <= 8'b0;
+      drop_q <= 8'b0;
       drop_count_q <= 4'd0;
     end else begin
-      for (int c = 0; c < 4; c = c + 1) begin
-        drop_ch_q[2*c +: 2] <= {1'b0, drop[2*c]} + {1'b0, drop[2*c+1]};
-      end
+      drop_q <= drop;
       drop_count_q <= drop_sum;
     end
   end
 
-  assign drop_ch = drop_ch_q;
   assign drop_count = drop_count_q;
 
   // DRAIN ARBITER
-  // Round robin over non-empty regions, starting after the last one drained.
-  reg [1:0] last;
-  reg [3:0] grant;
-  reg [1:0] grant_index;
-  reg [3:0] busy;       // region holds a word
-  reg       found;
-  reg [1:0] probe;
+  // The channel granted in this cycle is left out of the next grant, because
+  // its chk_pending does not yet show the word that the grant takes. A lone
+  // channel therefore drains every other cycle.
+  reg  [1:0] last;
+  reg  [3:0] grant_q;
+  reg  [3:0] grant_next;
+  reg  [1:0] grant_index;
+  reg        found;
+  reg  [1:0] probe;
+  wire [3:0] request = chk_pending & ~grant_q;
 
   always @(*) begin
-    grant = 4'b0;
+    grant_next = 4'b0;
     grant_index = last;
     found = 1'b0;
     for (int i = 1; i < 5; i = i + 1) begin
       probe = last + i[1:0];
-      if (!found && busy[probe]) begin
+      if (!found && request[probe]) begin
         found = 1'b1;
-        grant[probe] = 1'b1;
+        grant_next[probe] = 1'b1;
         grant_index = probe;
       end
     end
@@ -152,149 +131,72 @@ module rob_stage (
   always @(posedge core_clk) begin
     if (!rst_n) begin
       last <= 2'd3;
-    end else if (found) begin
-      last <= grant_index;
-    end
-  end
-
-  assign drain_ch = grant;
-
-  // STAGING ENTRIES
-  // Entry 16c+i is entry i of channel c's region.
-  reg [63:0]   entry_valid;
-  reg [447:0]  entry_slot;
-  reg [4095:0] entry_word;
-  reg [6:0]    head_slot [0:3];
-  reg [63:0]   head_word [0:3];
-  reg [5:0]    head_entry;
-
-  always @(*) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      head_entry = {c[1:0], head[4*c +: 4]};
-      head_slot[c] = entry_slot[7*head_entry +: 7];
-      head_word[c] = entry_word[64*head_entry +: 64];
-    end
-  end
-
-  // Words are loaded into the free entries at the tail whenever they arrive,
-  // and only the valid bits wait for the filter. A loaded word that fails
-  // stays in a free entry.
-  reg [3:0]  load_first;
-  reg [3:0]  load_second;
-  reg [6:0]  first_slot [0:3];
-  reg [63:0] first_word [0:3];
-
-  always @(*) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      load_first[c] = (band_valid[2*c] | band_valid[2*c+1]) & room[2*c];
-      load_second[c] = band_valid[2*c] & band_valid[2*c+1] & room[2*c+1];
-      first_slot[c] = pass[2*c] ? band_slot[7*(2*c) +: 7] : band_slot[7*(2*c+1) +: 7];
-      first_word[c] = pass[2*c] ? band_word[64*(2*c) +: 64] : band_word[64*(2*c+1) +: 64];
-    end
-  end
-
-  always @(posedge core_clk) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      for (int i = 0; i < 16; i = i + 1) begin
-        if (load_second[c] && tail[4*c +: 4] + 4'd1 == i[3:0]) begin
-          entry_slot[7*(16*c+i) +: 7] <= band_slot[7*(2*c+1) +: 7];
-          entry_word[64*(16*c+i) +: 64] <= band_word[64*(2*c+1) +: 64];
-        end else if (load_first[c] && tail[4*c +: 4] == i[3:0]) begin
-          entry_slot[7*(16*c+i) +: 7] <= first_slot[c];
-          entry_word[64*(16*c+i) +: 64] <= first_word[c];
-        end
-      end
-    end
-  end
-
-  always @(posedge core_clk) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      for (int i = 0; i < 16; i = i + 1) begin
-        if (!rst_n) begin
-          entry_valid[16*c+i] <= 1'b0;
-        end else if ((write_any[c] && tail[4*c +: 4] == i[3:0]) || (write_both[c] && tail[4*c +: 4] + 4'd1 == i[3:0])) begin
-          entry_valid[16*c+i] <= 1'b1;
-        end else if (grant[c] && head[4*c +: 4] == i[3:0]) begin
-          entry_valid[16*c+i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // REGION POINTERS
-  reg [19:0] count_next;
-
-  always @(*) begin
-    for (int c = 0; c < 4; c = c + 1) begin
-      count_next[5*c +: 5] = count[5*c +: 5] + {4'd0, write_any[c]} + {4'd0, write_both[c]} - {4'd0, grant[c]};
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      head <= 16'd0;
-      tail <= 16'd0;
-      count <= 20'd0;
-      busy <= 4'b0;
+      grant_q <= 4'b0;
     end else begin
-      for (int c = 0; c < 4; c = c + 1) begin
-        head[4*c +: 4] <= head[4*c +: 4] + {3'd0, grant[c]};
-        tail[4*c +: 4] <= tail[4*c +: 4] + {3'd0, write_any[c]} + {3'd0, write_both[c]};
-        busy[c] <= (count_next[5*c +: 5] != 5'd0);
+      grant_q <= grant_next;
+      if (found) begin
+        last <= grant_index;
       end
-      count <= count_next;
     end
   end
+
+  assign chk_grant = grant_q;
+  assign drain_ch = grant_q;
 
   // DRAIN WRITE
-  reg [6:0]  drain_slot;
-  reg [63:0] drain_word;
-
-  always @(*) begin
-    drain_slot = 7'b0;
-    drain_word = 64'b0;
-    for (int c = 0; c < 4; c = c + 1) begin
-      drain_slot = drain_slot | ({7{grant[c]}} & head_slot[c]);
-      drain_word = drain_word | ({64{grant[c]}} & head_word[c]);
-    end
-  end
-
-  assign x_wr_en = found;
-  assign x_wr_addr = drain_slot;
-  assign x_wr_data = drain_word;
-
-  // LOOKUP BY SLOT
-  // The compare is registered and the word is selected in the next cycle, as
-  // the macros do, because lk_slot arrives late from the pick. A matched entry
-  // keeps its word into that cycle, since writes only go to free entries.
-  // Entries drained in the lookup cycle still match, because u_xchk takes
-  // their words only at the end of that cycle.
-  reg [63:0] match_q;
-  reg [63:0] match;
-  reg [63:0] match_word;
-
-  always @(*) begin
-    for (int i = 0; i < 64; i = i + 1) begin
-      match[i] = entry_valid[i] & (entry_slot[7*i +: 7] == lk_slot);
-    end
-  end
+  // The drained word goes from the partition's registers straight to the
+  // u_xchk write pins. A register here would move the write past g+2, the
+  // last cycle in which the partition still answers lookups for the word.
+  reg  [3:0] shown_q;      // channel granted in the previous cycle
+  reg        wr_en_mux;
+  reg  [6:0] wr_addr_mux;
+  reg [63:0] wr_data_mux;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      match_q <= 64'b0;
-    end else if (lk_valid) begin
-      match_q <= match;
+      shown_q <= 4'b0;
+    end else begin
+      shown_q <= grant_q;
     end
   end
 
   always @(*) begin
-    match_word = 64'b0;
-    for (int i = 0; i < 64; i = i + 1) begin
-      match_word = match_word | ({64{match_q[i]}} & entry_word[64*i +: 64]);
+    wr_en_mux = 1'b0;
+    wr_addr_mux = 7'd0;
+    wr_data_mux = 64'd0;
+    for (int c = 0; c < 4; c = c + 1) begin
+      wr_en_mux = wr_en_mux | (shown_q[c] & chk_dvalid[c]);
+      wr_addr_mux = wr_addr_mux | ({7{shown_q[c]}} & chk_dslot[7*c +: 7]);
+      wr_data_mux = wr_data_mux | ({64{shown_q[c]}} & chk_dword[64*c +: 64]);
     end
   end
 
-  assign lk_hit = |match_q;
-  assign lk_word = match_word;
+  assign x_wr_en = wr_en_mux;
+  assign x_wr_addr = wr_addr_mux;
+  assign x_wr_data = wr_data_mux;
+
+  // LOOKUP SELECT
+  // Two buffers hold a slot only after a protocol error, and then the lowest
+  // channel is used.
+  wire [3:0] first_hit = lk_hit & ~{lk_hit[2:0], 1'b0} & ~{lk_hit[1:0], 2'b0} & ~{lk_hit[0], 3'b0};
+  reg [63:0] hit_word;
+
+  always @(*) begin
+    hit_word = 64'd0;
+    for (int c = 0; c < 4; c = c + 1) begin
+      hit_word = hit_word | ({64{first_hit[c]}} & lk_word[64*c +: 64]);
+    end
+  end
+
+  assign lk_found = |lk_hit;
+  assign lk_found_word = hit_word;
+
+  // ASSERTIONS
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      assert ((grant_q & (grant_q - 4'd1)) == 4'd0);
+      assert (chk_dvalid == shown_q);
+    end
+  end
 
 endmodule

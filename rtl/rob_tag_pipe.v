@@ -13,8 +13,7 @@ module rob_tag_pipe (
   output [223:0] tag_slot,
   output [31:0]  tag_mask,
   input  [3:0]   tag_ready,
-  input  [3:0]   drain_ch,      // one word of the channel left staging
-  input  [7:0]   drop_ch        // [2c+1:2c] words of channel c dropped by staging
+  input  [3:0]   drain_ch       // one word of the channel granted to u_xchk
 );
 
   reg [3:0]   dready_q;
@@ -44,21 +43,23 @@ module rob_tag_pipe (
   end
 
   // CHECK RESERVATION
-  // A dropped word never reaches the drain, so its reservation is handed back
-  // with the drop count to keep a protocol error from closing the check tags.
+  // The ready compares the tag's word count against the room left by the
+  // registered reservation, so the late mask only meets a short compare.
   reg  [19:0] reserve;      // [5c+4:5c] words reserved by channel c
   reg  [4:0]  reserve_next [0:3];
   reg  [3:0]  mask_words [0:3];
   reg  [4:0]  reserve_kept [0:3];
+  reg  [4:0]  room [0:3];
   reg  [3:0]  cready_next;
 
   always @(*) begin
     for (int c = 0; c < 4; c = c + 1) begin
       mask_words[c] = ({3'd0, stag_mask[8*c]} + {3'd0, stag_mask[8*c+1]} + {3'd0, stag_mask[8*c+2]} + {3'd0, stag_mask[8*c+3]})
                     + ({3'd0, stag_mask[8*c+4]} + {3'd0, stag_mask[8*c+5]} + {3'd0, stag_mask[8*c+6]} + {3'd0, stag_mask[8*c+7]});
-      reserve_kept[c] = reserve[5*c +: 5] - {4'd0, drain_ch[c]} - {3'd0, drop_ch[2*c +: 2]};
+      reserve_kept[c] = reserve[5*c +: 5] - {4'd0, drain_ch[c]};
       reserve_next[c] = reserve_kept[c] + (accept_check[c] ? {1'b0, mask_words[c]} : 5'd0);
-      cready_next[c] = tag_ready[c] & (reserve_next[c] <= 5'd8);
+      room[c] = 5'd8 - reserve_kept[c];
+      cready_next[c] = tag_ready[c] & (reserve_kept[c] <= 5'd8) & (~accept_check[c] | ({1'b0, mask_words[c]} <= room[c]));
     end
   end
 
