@@ -31,8 +31,9 @@ module rob_apb (
   wire       is_id = low_page && (word == 5'd0);
   wire       is_core = low_page && ((word == 5'd1) || (word >= 5'd4 && word <= 5'd25) || (word >= 5'd28));
 
-  wire setup = apb_psel && !apb_penable;
-  wire orphan = apb_psel && apb_penable && !apb_pready;
+  // An access phase whose setup fell inside the APB reset starts the
+  // transfer too, since the master holds address and data until pready.
+  wire start = apb_psel && (!apb_penable || !apb_pready);
 
   // MAILBOX ACKNOWLEDGE
   wire ack_sync;
@@ -58,7 +59,7 @@ module rob_apb (
       apb_pslverr <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup) begin
+          if (start) begin
             if (is_core && core_rst_n) begin
               state <= WAIT;
             end else begin
@@ -66,12 +67,6 @@ module rob_apb (
               apb_pslverr <= is_core;
               apb_prdata <= (is_id && !apb_pwrite) ? ID_VALUE : 32'd0;
             end
-          end else if (orphan) begin
-            // An access phase without its setup is left over from an APB
-            // reset. Fail it so that the bus does not hang and nothing repeats.
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
           end
         end
         WAIT: begin
@@ -104,11 +99,11 @@ module rob_apb (
   end
 
   // HOLD REGISTERS
-  // Loaded only at a setup in IDLE, at least one cycle before the request
+  // Loaded only at a start in IDLE, at least one cycle before the request
   // rises. They have no reset, so an APB reset never changes them under a
   // request that the core side may still be sampling.
   always @(posedge apb_clk) begin
-    if (rst_n && state == IDLE && setup) begin
+    if (rst_n && state == IDLE && start) begin
       mb_write <= apb_pwrite;
       mb_addr <= word;
       mb_wdata <= apb_pwdata;
