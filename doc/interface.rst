@@ -22,9 +22,9 @@ name                      value    meaning
 ``EB_DEPTH``              24       elastic buffer words a lane (6 bursts)
 ``SLOTS``                 128      queue slots a half
 ``IDS``                   64       AXI IDs (``rid`` is 6 bits)
-``TAGQ_DEPTH``            16       tag queue entries a channel
+``TAGQ_DEPTH``            20       tag queue entries a channel
 ``CHK_RESERVE``           16       check words a channel may hold reserved
-``CHK_DEPTH``             16       check buffer words a channel
+``CHK_DEPTH``             32       check buffer words a channel
 ``QUIET_CYCLES``          64       ``lane_rvalid`` low time that opens a lane
 ========================  =======  ==========================================
 
@@ -290,8 +290,9 @@ the edge that writes it into ``u_xchk``, every lookup finds the word in one of
 the two.
 
 The top keeps each channel's reservation: a check tag accepted at the port
-adds the number of its mask bits, and each grant of the channel takes one
-off. ``sched_tag_cready`` is high while the reservation is at most
+adds the number of its mask bits, and each word that the channel shows on
+``chk_dvalid`` takes one off. A channel may be granted in consecutive cycles;
+a grant that finds no undrained word shows ``chk_dvalid`` low. ``sched_tag_cready`` is high while the reservation is at most
 ``CHK_DEPTH`` - 8, so any check tag fits, and a check word never waits for
 room or for a credit.
 
@@ -457,7 +458,9 @@ An access in flight is abandoned. After the reset the APB side waits until
 the core side's acknowledge is low before it starts the next access, so a
 request that the core side already performed is not performed twice, and an
 access that was abandoned before the core side saw it is not performed at
-all. ``apb_pready`` is low while the APB reset is asserted. Core operation
+all. ``apb_pready`` is low while the APB reset is asserted. An access whose
+setup phase falls while the reset is still being released is served once the
+slave leaves reset (``apb_pready`` stays low until then). Core operation
 and core registers are unaffected. Minimum length: 4 ``apb_clk`` cycles.
 
 A lane

@@ -127,19 +127,24 @@ Tag queue
 ~~~~~~~~~
 
 A tag waits from command issue to its burst's start: the DRAM read latency
-(up to about 40 cycles at 8533 with the PHY), the lane buffer (up to 20) and
-the two-cycle tag pipeline. At one burst per 4 cycles that is 16 tags, so
-``TAGQ_DEPTH = 16``. The readies leave room for the 3 tags that can be in
-flight between the top's ports and the queue.
+(up to about 45 cycles at 8533 with the PHY), the lane buffer (up to 20) and
+the two-cycle tag pipeline. At one burst per 4 cycles that is 17 tags, and
+the readies leave room for the 3 tags that can be in flight between the
+top's ports and the queue, so ``TAGQ_DEPTH = 20``. With 16 entries the
+workload lost up to 760 cycles of a 10,800-cycle window on a channel with a
+42-cycle round trip.
 
 Check buffer and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A check word is reserved from its tag to its drain into ``u_xchk``: about 40
-+ 20 + 4 cycles of travel and up to 16 of drain, against one check burst per
-36 cycles on a loaded channel, so two bursts (16 words) must be outstanding
-per channel. Each partition's check buffer holds its 16 reserved words, so a
-word never waits for room. ``u_xchk`` takes one word a cycle while a half's
+A check word is reserved from its tag to its drain into ``u_xchk``: about 45
++ 20 + 4 cycles of travel and up to 16 of drain. The workload measured 59 to
+80 cycles on average and 92 at worst, against one check burst per 36 cycles
+on a loaded channel, so three bursts (24 words) must be outstanding per
+channel, and 16 words lost up to 760 cycles in a 10,800-cycle window. The
+buffer's pointers wrap at a power of two, so each partition's check buffer
+holds 32 words; ``sched_tag_cready`` allows up to 32 reserved words, so a word
+never waits for room. ``u_xchk`` takes one word a cycle while a half's
 four channels can deliver eight, so the read stage looks the slot up in the
 four buffers while it reads ``u_xchk``. A staging of 32 words in the top with
 credits would have let 64 words arriving in 8 cycles wait about 25 cycles in

@@ -1,8 +1,8 @@
 // Channel partition: two lanes, their elastic buffers, the core-side line start and the check buffer.
 module rob_chan #(
   parameter EB_DEPTH     = 24,
-  parameter TAGQ_DEPTH   = 16,
-  parameter CHK_DEPTH    = 16,
+  parameter TAGQ_DEPTH   = 20,
+  parameter CHK_DEPTH    = 32,
   parameter QUIET_CYCLES = 64
 ) (
   input          core_clk,

@@ -112,7 +112,7 @@ module rob_stage (
   reg  [1:0] grant_index;
   reg        found;
   reg  [1:0] probe;
-  wire [3:0] request = chk_pending & ~grant_q;
+  wire [3:0] request = chk_pending;
 
   always @(*) begin
     grant_next = 4'b0;
@@ -141,7 +141,6 @@ module rob_stage (
   end
 
   assign chk_grant = grant_q;
-  assign drain_ch = grant_q;
 
   // DRAIN WRITE
   // The drained word goes from the partition's registers straight to the
@@ -172,6 +171,7 @@ module rob_stage (
   end
 
   assign x_wr_en = wr_en_mux;
+  assign drain_ch = shown_q & chk_dvalid;
   assign x_wr_addr = wr_addr_mux;
   assign x_wr_data = wr_data_mux;
 
@@ -195,7 +195,7 @@ module rob_stage (
   always @(posedge core_clk) begin
     if (rst_n) begin
       assert ((grant_q & (grant_q - 4'd1)) == 4'd0);
-      assert (chk_dvalid == shown_q);
+      assert ((chk_dvalid & ~shown_q) == 4'd0);
     end
   end
 

@@ -1,5 +1,7 @@
 // Tag register, tag readies and check reservations of a half's four channels.
-module rob_tag_pipe (
+module rob_tag_pipe #(
+  parameter CHK_DEPTH = 32
+) (
   input          core_clk,
   input          rst_n,
   input  [3:0]   stag_valid,
@@ -45,30 +47,32 @@ module rob_tag_pipe (
   // CHECK RESERVATION
   // The ready compares the tag's word count against the room left by the
   // registered reservation, so the late mask only meets a short compare.
-  reg  [19:0] reserve;      // [5c+4:5c] words reserved by channel c
-  reg  [4:0]  reserve_next [0:3];
+  localparam [5:0] LIMIT = CHK_DEPTH - 8;
+
+  reg  [23:0] reserve;      // [6c+5:6c] words reserved by channel c
+  reg  [5:0]  reserve_next [0:3];
   reg  [3:0]  mask_words [0:3];
-  reg  [4:0]  reserve_kept [0:3];
-  reg  [4:0]  room [0:3];
+  reg  [5:0]  reserve_kept [0:3];
+  reg  [5:0]  room [0:3];
   reg  [3:0]  cready_next;
 
   always @(*) begin
     for (int c = 0; c < 4; c = c + 1) begin
       mask_words[c] = ({3'd0, stag_mask[8*c]} + {3'd0, stag_mask[8*c+1]} + {3'd0, stag_mask[8*c+2]} + {3'd0, stag_mask[8*c+3]})
                     + ({3'd0, stag_mask[8*c+4]} + {3'd0, stag_mask[8*c+5]} + {3'd0, stag_mask[8*c+6]} + {3'd0, stag_mask[8*c+7]});
-      reserve_kept[c] = reserve[5*c +: 5] - {4'd0, drain_ch[c]};
-      reserve_next[c] = reserve_kept[c] + (accept_check[c] ? {1'b0, mask_words[c]} : 5'd0);
-      room[c] = 5'd8 - reserve_kept[c];
-      cready_next[c] = tag_ready[c] & (reserve_kept[c] <= 5'd8) & (~accept_check[c] | ({1'b0, mask_words[c]} <= room[c]));
+      reserve_kept[c] = reserve[6*c +: 6] - {5'd0, drain_ch[c]};
+      reserve_next[c] = reserve_kept[c] + (accept_check[c] ? {2'b0, mask_words[c]} : 6'd0);
+      room[c] = LIMIT - reserve_kept[c];
+      cready_next[c] = tag_ready[c] & (reserve_kept[c] <= LIMIT) & (~accept_check[c] | ({2'b0, mask_words[c]} <= room[c]));
     end
   end
 
   always @(posedge core_clk) begin
     for (int c = 0; c < 4; c = c + 1) begin
       if (!rst_n) begin
-        reserve[5*c +: 5] <= 5'd0;
+        reserve[6*c +: 6] <= 6'd0;
       end else begin
-        reserve[5*c +: 5] <= reserve_next[c];
+        reserve[6*c +: 6] <= reserve_next[c];
       end
     end
   end

@@ -18,6 +18,7 @@ module rob_tag_queue #(
 
   localparam [PTR_W:0] FULL        = DEPTH;
   localparam [PTR_W:0] READY_LIMIT = DEPTH - 3;
+  localparam [PTR_W-1:0] LAST      = DEPTH - 1;
 
   function integer bit_width(input integer value);
     integer remain;
@@ -51,10 +52,10 @@ module rob_tag_queue #(
       count_q <= {(PTR_W+1){1'b0}};
     end else begin
       if (push) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= (tail_q == LAST) ? {PTR_W{1'b0}} : tail_q + 1'b1;
       end
       if (pop) begin
-        head_q <= head_q + 1'b1;
+        head_q <= (head_q == LAST) ? {PTR_W{1'b0}} : head_q + 1'b1;
       end
       count_q <= next_count;
     end
