@@ -66,7 +66,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=directed",
+   "+test=random +seed=1",
+   "+test=random +seed=2 +ids=4",
+   "+test=backpressure",
+   "+test=phase",
+   "+test=errors",
+   "+test=reset_core",
+   "+test=reset_beat",
+   "+test=reset_apb",
+   "+test=errors +seed=3",
+   "+test=backpressure +seed=2"
   ],
   "timescale": "1ns/1ps"
  },
