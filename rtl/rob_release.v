@@ -134,11 +134,52 @@ module rob_release (
     end
   endgenerate
 
-  wire [7:0] bad_word  = c_single | c_unc;
-  wire       poisoned  = |c_unc;
-  wire       corrected = |c_single;
+  reg          o_valid;
+  reg  [511:0] o_data;
+  reg  [5:0]   o_rid;
+  reg  [6:0]   o_slot;
+  reg  [31:0]  o_addr;
+  reg  [63:0]  o_syn;
+  reg  [7:0]   o_single;
+  reg  [7:0]   o_unc;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      o_valid <= 1'b0;
+    else if (adv_ctrl_q)
+      o_valid <= c_valid;
+  end
+
+  always @(posedge core_clk) begin
+    if (adv_ctrl_q) begin
+      o_rid  <= c_rid;
+      o_slot <= c_slot;
+      o_addr <= c_addr;
+    end
+  end
+
+  // The word flags are registered beside their words; the line's flags are
+  // formed from them in stage O, since the words lie some 300 um apart.
+  generate
+    for (w = 0; w < 8; w = w + 1) begin : g_word_o
+      always @(posedge core_clk) begin
+        if (adv_word_q[w]) begin
+          o_data[64*w +: 64] <= c_data[64*w +: 64] ^ flip[64*w +: 64];
+          o_syn[8*w +: 8]    <= c_syn[8*w +: 8];
+          o_single[w]        <= c_single[w];
+          o_unc[w]           <= c_unc[w];
+        end
+      end
+    end
+  endgenerate
+
+  // ERROR EVENTS
+  wire [7:0] bad_word  = o_single | o_unc;
+  wire       poisoned  = |o_unc;
+  wire       corrected = |o_single;
   wire       logged    = |bad_word;
-  wire       c_move    = adv_ctrl_q & c_valid;
+  wire [1:0] o_resp    = poisoned ? 2'b10 : 2'b00;
+  wire       o_move    = adv_ctrl_q & o_valid;
 
   reg [2:0] first_bad;
   integer   k;
@@ -151,37 +192,8 @@ module rob_release (
     end
   end
 
-  wire [7:0] first_syn = c_syn[8*first_bad +: 8];
+  wire [7:0] first_syn = o_syn[8*first_bad +: 8];
 
-  reg          o_valid;
-  reg  [511:0] o_data;
-  reg  [5:0]   o_rid;
-  reg  [1:0]   o_resp;
-
-  always @(posedge core_clk) begin
-    if (!rst_n)
-      o_valid <= 1'b0;
-    else if (adv_ctrl_q)
-      o_valid <= c_valid;
-  end
-
-  always @(posedge core_clk) begin
-    if (adv_ctrl_q) begin
-      o_rid  <= c_rid;
-      o_resp <= poisoned ? 2'b10 : 2'b00;
-    end
-  end
-
-  generate
-    for (w = 0; w < 8; w = w + 1) begin : g_word_o
-      always @(posedge core_clk) begin
-        if (adv_word_q[w])
-          o_data[64*w +: 64] <= c_data[64*w +: 64] ^ flip[64*w +: 64];
-      end
-    end
-  endgenerate
-
-  // Error events
   reg        ce_q;
   reg        ue_q;
   reg        log_q;
@@ -198,20 +210,20 @@ module rob_release (
       ue_q  <= 1'b0;
       log_q <= 1'b0;
     end else begin
-      ce_q  <= c_move & corrected & ~poisoned;
-      ue_q  <= c_move & poisoned;
-      log_q <= c_move & logged;
+      ce_q  <= o_move & corrected & ~poisoned;
+      ue_q  <= o_move & poisoned;
+      log_q <= o_move & logged;
     end
   end
 
   always @(posedge core_clk) begin
-    if (c_move) begin
+    if (o_move) begin
       log_ue_q   <= poisoned;
-      log_rid_q  <= c_rid;
-      log_slot_q <= c_slot;
+      log_rid_q  <= o_rid;
+      log_slot_q <= o_slot;
       log_word_q <= first_bad;
       log_syn_q  <= first_syn;
-      log_addr_q <= c_addr;
+      log_addr_q <= o_addr;
     end
   end
 

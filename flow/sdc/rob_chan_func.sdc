@@ -59,6 +59,15 @@ foreach chain {0 1 2} clock {core_clk rclk_0 rclk_1} {
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# SCAN IN THIS MODE
+# scan_en is 0 by case analysis, so no scan flop selects SI and nothing
+# samples the scan outputs; the chains move data only in the shift mode,
+# which times them. The SI checks are disabled on the scan flop cells, and
+# the scan ports are taken out of the timing here.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # CROSSINGS
 foreach lane {0 1} {
     set pointer [get_cells -hierarchical "*u_lane${lane}_rx*wptr_q* *u_lane${lane}_rx*open_q*"]
