@@ -29,7 +29,8 @@ Findings
        enters its check buffer; the read stage takes the word from the
        buffer until ``u_xchk`` holds it, and each half drains one word a
        cycle.
-     - bench ``test=check_trail``; latency report of ``test=workload``
+     - bench ``test=directed`` (trailing check bursts on two channels);
+       latency report of ``test=workload``
    * - R2
      - An allocation for an ID in the cycle its only line was picked was
        linked behind a slot already passing ID head, so it never became ID
@@ -40,7 +41,8 @@ Findings
        slot is picked. An allocation with no valid entry, or whose entry is
        picked in that cycle, becomes ID head at once.
      - Murphi model of the pick pipeline (doc/model.rst); bench
-       ``test=same_id``; assertion of one ID head per ID in
+       ``test=directed`` (allocation in the retire cycle) and ``test=random``
+       (64 IDs over slot wraps); assertion of one ID head per ID in
        ``rob_slot_queue``
    * - R3
      - With ``rclk`` drifting across the ``core_clk`` edge a synchronized
@@ -49,8 +51,9 @@ Findings
      - serious
      - A line starts only when all four beats of both lanes are visible, and
        never stalls once started.
-     - bench ``test=drift``; assertions of one writer per macro a cycle and
-       four consecutive beats a line
+     - bench ``test=phase`` (rclk phase swept across the core_clk edge);
+       assertions of one writer per macro a cycle and four consecutive
+       beats a line
    * - R4
      - A core reset while a strobe clock was stopped left that lane's write
        pointer stale, and when the clock started the core side saw words
@@ -60,7 +63,7 @@ Findings
        must see low and then high. The channel stays closed until both lanes
        are done, and the read pointer is then loaded from the synchronized
        write pointer.
-     - bench ``test=core_reset``
+     - bench ``test=reset_core``
    * - R5
      - A core reset in mid-traffic let each lane leave reset at a different
        beat of a gapless burst stream. Framing stayed off and the half
@@ -69,8 +72,8 @@ Findings
      - A lane opens only after ``lane_rvalid`` has been low for 64 cycles,
        longer than any read in flight; framing starts at the next marked
        word. A burst that finds no tag is dropped and counted.
-     - bench ``test=core_reset`` (reset released in each beat, lanes at
-       independent phases)
+     - bench ``test=reset_beat`` (reset released over the beats of a
+       burst, lanes at independent phases)
    * - R6
      - A half needs 36 tags in 36 cycles at full load and the plan had one tag
        lane a half; a full check buffer also held up data tags.
@@ -102,14 +105,15 @@ Findings
      - serious
      - SRAMs spread along each half about one every 40 um; straps fed under
        every bump.
-     - static IR on the placed top (not run yet)
+     - static IR of the placed top: 1.0% and 1.1% without the SRAMs' and
+       partitions' power (an estimate); sign-off IR not run yet
    * - R10
      - In a 125 um top the band between partitions and SRAMs held about 570
        east-west wires against about 1,000 needed.
      - serious
      - Band sized from the wire count (about 40 um), M6 used over the SRAMs,
        top about 150 um tall.
-     - global route of the placed top (not run yet)
+     - global route of the placed top ran; its overflow is not read yet
    * - R11
      - Reserved DFI tracks are 192 nm apart, so a stock 0.288 um M6 strap
        covers a reserved track.
@@ -121,7 +125,7 @@ Findings
        one a cycle, so the later lines of the group cannot meet 13 cycles.
      - conflict in the requirements, recorded
      - The specification states the bound with the number of lines ahead.
-     - latency report of ``test=workload`` and ``test=check_trail``
+     - latency report of ``test=workload`` and ``test=directed``
    * - S1
      - At 8533 a BL32 read returns in bank-group mode as two 16-beat halves 4
        cycles apart, interleaved with another read (A0 A1 B0 B1 A2 A3 B2
@@ -131,7 +135,7 @@ Findings
        ``rclk`` domain before the buffer. The buffer depth rose to 24 words,
        the top of the accepted range, and its pointers use a 12-state
        Johnson code.
-     - bench ``test=drift`` and ``test=workload`` (interleaved bursts)
+     - bench ``test=directed`` and ``test=workload`` (interleaved bursts)
    * - S2
      - With a non-zero beat offset, marking every word that holds data made
        back-to-back bursts look like one, and marking four words a burst
@@ -140,7 +144,7 @@ Findings
      - ``lane_rvalid`` marks exactly the word that holds the first beat of
        each 8-beat group, and the block always samples the next word for the
        group's remaining beats.
-     - bench runs with offsets 2, 3 and 7
+     - bench ``test=directed`` (offsets 2, 3 and 7)
    * - S3
      - 64 check words arriving in 8 cycles on one half against a staging of
        32 entries left the oldest line's word 25 cycles in its partition
@@ -150,7 +154,7 @@ Findings
        it can have outstanding, so no word waits for room; the read stage
        looks the slot up in the half's four check buffers while it reads
        ``u_xchk``.
-     - bench ``test=check_trail`` (64 words, one ID)
+     - bench ``test=directed`` (64 words in 8 cycles, one ID)
 
 Later changes
 -------------

@@ -99,7 +99,11 @@ port                      width  dir  meaning
 
 A data tag uses slot field 0 (bits ``[56c+6:56c]``) and ignores the mask. A
 check tag names in slot field *j* the slot whose check word is word *j* of the
-check burst, for each *j* with mask bit *j* set.
+check burst, for each *j* with mask bit *j* set. The scheduler sends a check
+burst's tag as soon as any of its lines is allocated, with mask bits only for
+those lines, and reads the burst again for lines allocated later: waiting for
+a whole group of eight can hold a full queue for ever. A line read twice takes
+two slots, and each slot's check word is named by its own check tag.
 
 Allocation. A request is accepted in a cycle where ``sched_alloc_valid`` and
 ``sched_alloc_ready`` are both high; it takes slot ``sched_alloc_slot``. Slots
@@ -310,8 +314,9 @@ eligible slot (valid, both present, ID head, not released) that is oldest from
 the head of the queue, marks it released, and makes its successor ID head.
 The picked line is read from the SRAMs, checked and corrected, and offered on
 the R channel in the fifth cycle after the pick if the channel is not stalled. The half's
-queue head then moves past it, one slot a cycle, once the line's reads are
-registered, and the slot is free for allocation again.
+queue head then moves past it, one slot a cycle, once the line's SRAM outputs
+are registered at the end of stage D, and the slot is free for allocation
+again.
 
 Correction
 ~~~~~~~~~~
@@ -347,8 +352,11 @@ two allocations ahead of a release of one ID       each links behind the previou
 a tag and its burst in the same cycle              a tag accepted at the port in cycle *t* reaches the tag
                                                    queue at *t+2*; the scheduler's command order guarantees
                                                    that a burst needs it much later
-a burst with no tag                                read out and dropped, ``DROP_CNT`` of the channel counts
-                                                   it, the next burst takes the next tag
+a burst with no tag                                read out and dropped if the tag queue is empty,
+                                                   ``DROP_CNT`` of the channel counts it; if later tags are
+                                                   queued, it takes the oldest of them and every later burst
+                                                   is off by one, which the block cannot tell, so the
+                                                   scheduler tags every burst it commands
 two check words for one slot                       the report of the later word is dropped and counted in
                                                    ``PROTO_CNT``; both words still reach ``u_xchk``, and the
                                                    line is checked against one of them (which one is free)

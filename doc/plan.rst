@@ -176,7 +176,26 @@ outputs stay valid. A slot is freed only after its line has left stage D.
 Cell counts
 ~~~~~~~~~~~
 
-To be filled from the first synthesis of each level.
+From synthesis at commit bccdb67 (gatesyn, SS corner, registers kept):
+
+==========  =============  ======  ==========  ===============================
+level       cells          flops   estimate    main parts
+==========  =============  ======  ==========  ===============================
+rob_chan    24,270         7,777   23,000      lane buffers 3,072 flops, check
+                                               buffer 32 x 71, tag queue 20 x 65
+rob_top     66,469         14,771  17,000      per half: slot queue 13,200,
+                                               release 8,600, write band 2,800
+==========  =============  ======  ==========  ===============================
+
+The partition is within 6% of its estimate with the buffer depth at the
+floor of 24 words that bank-group interleave sets, so no depth in the
+accepted range brings it nearer: the depth is not free to choose. The top
+is about four times its estimate. Its slot flops (128 x 19 a half), the
+youngest table and a 512-bit read pipeline of four registered stages a half
+come to about 24,000 cells by themselves, so the estimate of 17,000 cannot
+hold for this structure, and the top's cell ceiling in its limits is missed
+(listed as pending). The whole design is 8 x 24,270 + 66,469 = 260,629
+cells after synthesis, against about 201,000 in the requirements.
 
 Clocks
 ------
@@ -204,15 +223,21 @@ APB domain and the APB mailbox. Each pointer bit is bounded by
 Floorplan
 ---------
 
-``rob_chan`` is a 2:1 rectangle at 56% utilization, about 105 x 53 um, with
+``rob_chan`` is a 2:1 rectangle at 56% utilization. The floorplan sizes it
+from the synthesized cell area (4,066 um2) and the growth of the scan swap
+(565 um2, 13.9%), which gives 131.76 x 65.88 um at commit bccdb67, against
+about 105 x 53 um planned from 4,100 flops before the check buffer moved into
+the partition. It has
 lane 0's pins on the west half of the south edge and lane 1's on the east
 half, each group in the PHY's byte-lane order with its ``rclk`` pin in the
 middle. The north edge carries ``tag_``, ``wr_``, ``chk_``, ``cfg_``,
 ``sts_`` and ``core_clk``; scan and reset pins are on the west edge. Routing
 is M1 to M6, and every third M6 track is blocked for the top's DFI buses.
 
-``rob_top`` is about 940 x 150 um. The eight partitions sit in one row along
-the south edge, channel 0 at the west, at most 12 um apart. Above each half's
+``rob_top`` is 1,152.0 x 158.2 um at commit bccdb67: eight partitions of
+131.76 um in one row along the south edge, channel 0 at the west, 9.98 um
+apart (at most 12 um), and the height of a partition, the write band and the
+SRAM row with the correction logic. Above each half's
 four partitions is the write band (about 40 um), and above it the half's 11
 SRAMs are spread along the half about one every 40 um, ``u_rchk``,
 ``u_xchk`` and ``u_queue`` in the middle, pins facing south to the band.

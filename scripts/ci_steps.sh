@@ -28,6 +28,7 @@ step() {
 step lock            signoff lock
 step sources_chan    signoff run signoff/rob_chan.toml --only lock,design,bench --out "$BUILD/ci/so_chan"
 step sources_top     signoff run signoff/rob_top.toml --only lock,design,bench --out "$BUILD/ci/so_top"
+step mutants_top     signoff run signoff/rob_top.toml --only mutants --out "$BUILD/ci/so_mutants"
 step synth_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/synth.v"
 step place_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/place.def"
 step place_checks    make BUILD="$BUILD" THREADS="$THREADS" check-place-rob_chan

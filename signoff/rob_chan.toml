@@ -15,6 +15,11 @@ sdc = ["flow/sdc/rob_chan_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/rob_chan_shift.sdc"]
 
+# The top's SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+setup slack at the SS corner with ideal clocks, 5% derates and 30 ps of
+uncertainty, on placement parasitics; hold, overflow and DRC are not read
+before the clock tree and routing exist. Area is the placed standard-cell
+area. The records below give the paths and the changes.
+
+======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========
+run     commit    level     stage       WNS (ps)    TNS (ps)     hold    overflow  DRC    area (um2)
+======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========
+P1      8a61e4c   rob_chan  placement   -17.6       n/r          n/r     n/r       n/r    n/r
+P1      8a61e4c   rob_top   placement   -1,244.7    n/r          n/r     n/r       n/r    n/r
+P2      a9d0523   rob_chan  placement   +25.8       0            n/r     n/r       n/r    4,869
+P2      a9d0523   rob_top   placement   -1,315.8    -95,382.4    n/r     n/r       n/r    88,576
+P3      bccdb67   rob_chan  placement   +52.5       0            n/r     n/r       n/r    4,864
+P3      bccdb67   rob_top   placement   -254.9      -25,744.6    n/r     n/r       n/r    88,617
+======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========
+
+n/r: not read in that run. The top's area includes the top's own cells only;
+its die is 880 x 141 um with the eight partitions and 22 SRAMs as blocks.
+
+Records
+-------
+
+* r01_first_synthesis.rst: the staging buffer and the top's size
+* r02_throughput.rst: the sustained workload below 888
+* r03_placement.rst: placed timing of both levels
