@@ -31,6 +31,7 @@ step sources_top     signoff run signoff/rob_top.toml --only lock,design,bench -
 step mutants_top     signoff run signoff/rob_top.toml --only mutants --out "$BUILD/ci/so_mutants"
 step synth_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/synth.v"
 step place_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/place.def"
+step views_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/rob_chan_slow.lib" "$BUILD/rob_chan/rob_chan_typical.lib" "$BUILD/rob_chan/rob_chan_fast.lib" "$BUILD/rob_chan/rob_chan.lef"
 step place_checks    make BUILD="$BUILD" THREADS="$THREADS" check-place-rob_chan
 step equiv_chan      make BUILD="$BUILD" THREADS="$THREADS" equiv-rob_chan EQ_NETLIST="$BUILD/rob_chan/place.v"
 step floorplan_chan  make BUILD="$BUILD" THREADS="$THREADS" check-floorplan-rob_chan

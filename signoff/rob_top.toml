@@ -23,7 +23,7 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "rob_chan"
 lef = "build/rob_chan/rob_chan.lef"
 gds = "build/rob_chan/final.gds"
-lib = { slow = "build/rob_chan/rob_chan_slow.lib", fast = "build/rob_chan/rob_chan_fast.lib" }
+lib = { slow = "build/rob_chan/rob_chan_slow.lib", typical = "build/rob_chan/rob_chan_typical.lib", fast = "build/rob_chan/rob_chan_fast.lib" }
 
 [[timing.port]]
 name = "scan_*"

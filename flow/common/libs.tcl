@@ -34,7 +34,7 @@ proc read_asap7_libs {vts {corners {slow fast}} {macro_views {}}} {
   global platform
   define_corners {*}$corners
   foreach corner $corners {
-    set pvt [dict get {slow SS fast FF} $corner]
+    set pvt [dict get {slow SS typical TT fast FF} $corner]
     foreach vt $vts {
       foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                      OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
