@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 
 platform = $(FLOW_HOME)/platforms/asap7
 common_tcl = flow/common/libs.tcl flow/common/tracks.tcl flow/common/scan.tcl
-partition_views = $(BUILD)/rob_chan/rob_chan.lef $(BUILD)/rob_chan/rob_chan_slow.lib $(BUILD)/rob_chan/rob_chan_fast.lib
+partition_views = $(BUILD)/rob_chan/rob_chan.lef $(BUILD)/rob_chan/rob_chan_slow.lib $(BUILD)/rob_chan/rob_chan_typical.lib $(BUILD)/rob_chan/rob_chan_fast.lib
 top_lefs = $(platform)/lef/fakeregfile_128x64.lef $(BUILD)/rob_chan/rob_chan.lef
 top_libs = $(platform)/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/rob_chan/rob_chan_slow.lib
 
