@@ -220,6 +220,29 @@ and the done flags), the lane reset synchronizers, the core reset into the
 APB domain and the APB mailbox. Each pointer bit is bounded by
 ``set_max_delay`` 700 ps with the hold check cut.
 
+Port budgets of the partition
+-----------------------------
+
+The top's own port budgets are the specification's: lane inputs 60 to
+360 ps against their own ``rclk`` at the pin, scheduler inputs 420 ps,
+outputs 470 ps, ``rready`` 420 ps, APB 5 ns. The partition's lane ports face
+the top's lane ports straight across the south edge with no logic between, so
+they take the same 60 to 360 ps against their own ``rclk``.
+
+Every core-side port of the partition (``tag_``, ``wr_``, ``chk_``, ``lk_``,
+``cfg_``, ``sts_``, ``core_rst_n``) is registered on the partition's side and
+meets a register of the top on the other. A path between them runs from one
+clock-to-output (about 50 ps) over at most half the row (about 500 um of
+buffered M5 to M7, some 300 ps at SS) into the other side's logic. We split
+the 907 ps that remain after 30 ps of uncertainty so that each side keeps
+about half: the partition is constrained with 450 ps of input and output
+delay on these ports, which leaves it 457 ps, and the top times its side
+with the partition's views. Flat timing across both levels checks the
+split.
+
+In the shift mode every port of both levels is budgeted at half the scan
+period (5 ns).
+
 Floorplan
 ---------
 
