@@ -298,7 +298,9 @@ adds the number of its mask bits, and each word that the channel shows on
 ``chk_dvalid`` takes one off. A channel may be granted in consecutive cycles;
 a grant that finds no undrained word shows ``chk_dvalid`` low. ``sched_tag_cready`` is high while the reservation is at most
 ``CHK_DEPTH`` - 8, so any check tag fits, and a check word never waits for
-room or for a credit.
+room or for a credit. In the cycle after a check tag is accepted, that tag
+counts as 8 words whatever its mask, so ``sched_tag_cready`` can be low for
+that one cycle although the reservation would allow it.
 
 Pairing, pick and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +450,8 @@ longer than any read in flight. The core side requires each lane's done flag
 to be seen low and then high after the reset, so a flag left high by a lane
 whose ``rclk`` was stopped cannot open the channel. On opening, the core read
 pointer of each lane is loaded from its synchronized write pointer, and the
-next marked word of the lane starts a burst. ``sched_alloc_ready`` rises within
-4 cycles after the reset ends.
+next marked word of the lane starts a burst. ``sched_alloc_ready`` rises at the fifth
+rising edge of ``core_clk`` after ``core_rst_n`` rises.
 
 Minimum length: 48 ``core_clk`` cycles and 4 ``apb_clk`` cycles. The 4
 ``apb_clk`` cycles let the APB side see the reset through its synchronizer

@@ -58,18 +58,11 @@ module rob_slot_queue (
   wire       accept    = alloc_valid & ready_q;
   wire [6:0] tail_step = tail + 7'd1;
 
-  // Both candidates come from flops, so the late alloc_valid only selects.
-  wire ready_stay = ~valid[tail];
-  wire ready_step = ~valid[tail_step];
-  wire ready_d    = accept ? ready_step : ready_stay;
-
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      ready_q   <= 1'b0;
       tail      <= 7'd0;
       new_valid <= 1'b0;
     end else begin
-      ready_q   <= ready_d;
       new_valid <= accept;
       if (accept)
         tail <= tail_step;
@@ -196,6 +189,24 @@ module rob_slot_queue (
     end
   end
 
+  // ALLOCATION READY
+  // Both candidates give the vacancy of a slot in the next cycle, so that
+  // the late alloc_valid only selects between them. The allocation stage
+  // marks the slot behind the tail valid, so only the queue head can change
+  // either slot in this cycle.
+  wire [127:0] valid_step = {valid[0], valid[127:1]};
+  wire [6:0]   head_back  = queue_head - 7'd1;
+
+  wire vacant_tail = ~valid[tail] | (free & (queue_head == tail));
+  wire vacant_step = ~valid_step[tail] | (free & (head_back == tail));
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= accept ? vacant_step : vacant_tail;
+  end
+
   // SLOT FLAGS
   wire [127:0] keep = ~free_dec & ~new_dec;
 
@@ -279,6 +290,8 @@ module rob_slot_queue (
       assert ((pick & pick_minus) == 128'd0);
       assert ((take & ~eligible) == 128'd0);
       assert (!free || (done[queue_head] && !(pick_valid_q && pick_slot_q == queue_head)));
+      assert (!ready_q || !valid[tail]);
+      assert (!new_valid || !valid[new_slot]);
     end
   end
 

@@ -99,39 +99,41 @@ module rob_top (
   );
 
   // CORE RESET DISTRIBUTION
-  // One flop for each destination, all in one stage, so that every core
-  // register leaves reset in the same cycle. Synthesis must not merge the
-  // copies.
+  // Two register stages, one for each half and then one for each consumer,
+  // so that no hop spans the whole die. Every consumer has the same depth
+  // and leaves reset in the same cycle. Synthesis must not merge the copies.
+  reg [1:0] rst_group_n;            // [h] feeds half h and its partitions
   reg [7:0] rst_chan_n;
   reg [1:0] rst_half_n;
   reg       rst_regs_n;
-  reg       rst_phase_n;
 
   always @(posedge core_clk_mux) begin
-    rst_chan_n <= {8{core_rst_sync_n}};
-    rst_half_n <= {2{core_rst_sync_n}};
-    rst_regs_n <= core_rst_sync_n;
-    rst_phase_n <= core_rst_sync_n;
+    rst_group_n <= {2{core_rst_sync_n}};
+  end
+
+  always @(posedge core_clk_mux) begin
+    rst_chan_n <= {{4{rst_group_n[1]}}, {4{rst_group_n[0]}}};
+    rst_half_n <= rst_group_n;
+    rst_regs_n <= rst_group_n[0];
   end
 
   // CHANNEL PHASE
-  // The decode register takes the next count, which puts cfg_phase of
-  // channel c in the cycles where the count is c mod 4.
-  reg [1:0] phase;
+  // Each partition has its own counter and decode register, reset by the
+  // partition's own reset flop, so that the eight counts stay equal while
+  // the flops sit beside their partitions. The decode register takes the
+  // next count, which puts cfg_phase of channel c in the cycles where the
+  // count is c mod 4.
   reg [7:0] cfg_phase;
-
-  wire [1:0] phase_next = rst_phase_n ? phase + 2'd1 : 2'd0;
-  wire [3:0] phase_onehot = 4'b0001 << phase_next;
-
-  always @(posedge core_clk_mux) begin
-    phase <= phase_next;
-  end
 
   genvar c;
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_phase
+      reg  [1:0] phase;
+      wire [1:0] phase_next = rst_chan_n[c] ? phase + 2'd1 : 2'd0;
+
       always @(posedge core_clk_mux) begin
-        cfg_phase[c] <= phase_onehot[c % 4];
+        phase <= phase_next;
+        cfg_phase[c] <= (phase_next == 2'(c % 4));
       end
     end
   endgenerate
