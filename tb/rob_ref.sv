@@ -89,6 +89,8 @@ package rob_ref_pkg;
     bit      released;
     bit      check_sent;
     word_t   check_used;
+    bit      has_other;                   // a second, different check word for the slot
+    word_t   check_other;
 
     function new();
       slot = -1;
@@ -99,6 +101,7 @@ package rob_ref_pkg;
       ahead = 0;
       released = 0;
       check_sent = 0;
+      has_other = 0;
     endfunction
 
     function void randomize_data();
@@ -131,6 +134,7 @@ package rob_ref_pkg;
     int       expect_slot;
     longint   next_seq;
     longint   release_count;
+    int       other_count;               // lines checked against the later of two check words
     bit [31:0] ce_count;
     bit [31:0] ue_count;
     bit [15:0] proto_count;
@@ -154,6 +158,7 @@ package rob_ref_pkg;
       age_queue.delete();
       expect_slot = -1;
       next_seq = 0;
+      other_count = 0;
       ce_count = 0;
       ue_count = 0;
       proto_count = 0;
@@ -212,6 +217,10 @@ package rob_ref_pkg;
       end
       if (line.check_sent) begin
         proto_count = saturate16(proto_count);
+        if (word != line.check_used && !line.has_other) begin
+          line.has_other = 1;
+          line.check_other = word;
+        end
         return;
       end
       line.check_sent = 1;
@@ -228,7 +237,7 @@ package rob_ref_pkg;
     endfunction
 
     // EXPECTED BEAT
-    function void expected(rob_line line, output bit [511:0] data, output bit [1:0] resp, output int kind, output int first_bad, output bit [7:0] first_syndrome);
+    function void expected(rob_line line, word_t check, output bit [511:0] data, output bit [1:0] resp, output int kind, output int first_bad, output bit [7:0] first_syndrome);
       word_t corrected;
       bit [7:0] syndrome;
       int outcome;
@@ -236,7 +245,7 @@ package rob_ref_pkg;
       first_bad = -1;
       first_syndrome = 0;
       for (int w = 0; w < 8; w++) begin
-        outcome = rob_code::decode(line.pin_word(w), line.check_used[8*w +: 8], corrected, syndrome);
+        outcome = rob_code::decode(line.pin_word(w), check[8*w +: 8], corrected, syndrome);
         data[64*w +: 64] = (outcome == 2) ? line.pin_word(w) : corrected;
         if (outcome != 0 && first_bad < 0) begin
           first_bad = w;
@@ -268,7 +277,26 @@ package rob_ref_pkg;
       message = "";
       if (line.data_pin < 0 || line.data_pin > now || !line.check_sent || line.check_pin > now)
         message = $sformatf("half %0d rid %0d slot %0d released before its data and check reached the pins", half, rid, line.slot);
-      expected(line, want_data, want_resp, kind, first_bad, syndrome);
+      expected(line, line.check_used, want_data, want_resp, kind, first_bad, syndrome);
+
+      // either of two different check words for the slot may be used
+      if (line.has_other && (data !== want_data || resp !== want_resp)) begin
+        bit [511:0] other_data;
+        bit [1:0] other_resp;
+        int other_kind;
+        int other_bad;
+        bit [7:0] other_syndrome;
+        expected(line, line.check_other, other_data, other_resp, other_kind, other_bad, other_syndrome);
+        if (data === other_data && resp === other_resp) begin
+          line.check_used = line.check_other;
+          other_count++;
+          want_data = other_data;
+          want_resp = other_resp;
+          kind = other_kind;
+          first_bad = other_bad;
+          syndrome = other_syndrome;
+        end
+      end
       if (message == "" && data !== want_data) begin
         for (int w = 0; w < 8; w++)
           if (data[64*w +: 64] !== want_data[64*w +: 64]) begin

@@ -229,6 +229,7 @@ module rob_tb;
   // APB MASTER STATE
   int      apb_reset_slverr;
   int      apb_low_cycles;
+  realtime apb_done_at;                  // edge at which pready was last seen high
 
   // MESSAGES
   function automatic void fail(string message);
@@ -409,6 +410,20 @@ module rob_tb;
       if (lane_offset[2 * channel] != 0 || lane_offset[2 * channel + 1] != 0)
         pin = start + 6;
       cmd.line[0].data_pin = pin;
+    end
+  endfunction
+
+  // bursts on one lane of a channel, so the channel never starts them
+  function automatic void lane_alone(int channel, int side, int count);
+    rob_cmd cmd;
+    longint start;
+    int lane;
+    lane = 2 * channel + side;
+    repeat (count) begin
+      cmd = new();
+      start = place_burst(channel, cmd);
+      for (int g = 0; g < 4; g++)
+        put_group(lane, start + group_position(g), lane_offset[lane], {$urandom, $urandom});
     end
   endfunction
 
@@ -899,6 +914,7 @@ module rob_tb;
         rdata = apb_prdata;
         slverr = apb_pslverr;
         done = 1;
+        apb_done_at = $realtime;
         break;
       end
       waited++;
@@ -1514,6 +1530,71 @@ module rob_tb;
       fail("bench: the retire sweep did not reach every allocation offset from -8 to +1");
   endtask
 
+  // Four check bursts on each of channels 0 to 2 at once fill their reservations. With the
+  // drain shared round robin, the three readies come back within a few cycles of each other.
+  task automatic case_drain_share();
+    rob_line lines [$];
+    rob_line group [$];
+    rob_cmd cmd;
+    longint start;
+    longint rise [3];
+    longint first;
+    longint last;
+    int waited;
+    queue_lines(0, 96, -1, -1, lines);
+    wait_allocated(lines);
+    @(posedge core_clk);
+    foreach (lines[i])
+      cmd_queue[i % 4].push_back(data_cmd(lines[i]));
+    core_cycles(170);
+
+    @(posedge core_clk);
+    start = cycle + 40;
+    for (int c = 0; c < 3; c++)
+      for (int b = 0; b < 4; b++) begin
+        group.delete();
+        for (int j = 0; j < 8; j++)
+          group.push_back(lines[32 * c + 8 * b + j]);
+        cmd = check_cmd(group);
+        cmd.fixed_start = start + ((b < 2) ? 2 * b : 2 * b + 4);
+        cmd_queue[c].push_back(cmd);
+      end
+    while (cmd_queue[0].size() + cmd_queue[1].size() + cmd_queue[2].size() != 0)
+      @(posedge core_clk);
+    core_cycles(3);
+    @(negedge core_clk);
+    for (int c = 0; c < 3; c++) begin
+      rise[c] = -1;
+      if (sched_tag_cready[c] !== 1'b0)
+        fail($sformatf("bench: check reservation of channel %0d did not fill", c));
+    end
+
+    // readies back
+    waited = 0;
+    while ((rise[0] < 0 || rise[1] < 0 || rise[2] < 0) && waited < 300) begin
+      @(negedge core_clk);
+      waited++;
+      for (int c = 0; c < 3; c++)
+        if (rise[c] < 0 && sched_tag_cready[c] === 1'b1)
+          rise[c] = cycle;
+    end
+    first = rise[0];
+    last = rise[0];
+    for (int c = 1; c < 3; c++) begin
+      if (rise[c] < first)
+        first = rise[c];
+      if (rise[c] > last)
+        last = rise[c];
+    end
+    $display("DRAIN check readies of channels 0 to 2 back %0d %0d %0d cycles after the first word reached the pins",
+             rise[0] - start, rise[1] - start, rise[2] - start);
+    if (first < 0)
+      fail("check ready of a channel in half 0 never came back");
+    else if (last - first > 12)
+      fail($sformatf("check drain of half 0 not shared: readies of channels 0 to 2 back %0d cycles apart", last - first));
+    wait_released(lines, 600);
+  endtask
+
   task automatic test_directed();
     for (int lane = 0; lane < 16; lane++) begin
       lane_base[lane] = $urandom_range(0, 999) / 1000.0 * period;
@@ -1545,6 +1626,7 @@ module rob_tb;
     case_trailing_checks();
     case_check_flood();
     case_retire_alloc();
+    case_drain_share();
     drain(2000);
     compare_registers("directed");
   endtask
@@ -1692,6 +1774,92 @@ module rob_tb;
     core_cycles(400);
     drain(3000);
     compare_registers("traffic over the stray slots");
+
+    // two different check words for a slot, the line picked at times around their drains
+    traffic_on = 1'b0;
+    @(posedge core_clk);
+    for (int c = 0; c < 8; c++)
+      next_cmd[c] = cycle;
+    for (int skew = -24; skew <= 12; skew += 4) begin
+      case_two_words(1, skew, 0);
+      case_two_words(1, skew, 1);
+    end
+    case_two_words(5, -8, 0);
+    case_two_words(6, 0, 1);
+    core_cycles(20);
+    $display("INFO two check words for a slot: %0d and %0d lines checked against the later word", model[0].other_count, model[1].other_count);
+    compare_registers("two check words for a slot");
+  endtask
+
+  // A second check word whose OR with the first flips one data bit: a weight-3 column where
+  // the byte of the first word is 0, and one bit where it is 1.
+  function automatic word_t other_check(word_t first);
+    bit [7:0] byte_value;
+    bit [7:0] change;
+    for (int w = 0; w < 8; w++) begin
+      byte_value = first[8*w +: 8];
+      if ($countones(byte_value) == 0 || $countones(byte_value) > 5)
+        continue;
+      for (int i = 0; i < 56; i++)
+        if ((rob_code::column[i] & byte_value) == 8'h00) begin
+          change = rob_code::column[i] | (byte_value & (~byte_value + 8'h01));
+          first[8*w +: 8] = byte_value ^ change;
+          return first;
+        end
+    end
+    return first ^ 64'h3;
+  endfunction
+
+  // Four lines, each named twice by one check burst with two different words, the later word on
+  // lane 1 for three of them. Their data arrives data_skew cycles from the check burst, and a full
+  // burst ahead on the channel keeps the words waiting for the drain when backlog is set.
+  task automatic case_two_words(int channel, int data_skew, bit backlog);
+    rob_line lines [$];
+    rob_line ahead [$];
+    rob_cmd cmd;
+    longint start;
+    int half;
+    int first_word [4];
+    int second_word [4];
+    int data_channel;
+    half = channel / 4;
+    first_word = '{0, 2, 4, 1};
+    second_word = '{3, 5, 7, 6};
+    queue_lines(half, 4, -1, -1, lines);
+    if (backlog)
+      queue_lines(half, 8, -1, -1, ahead);
+    wait_allocated(backlog ? ahead : lines);
+    @(posedge core_clk);
+    start = cycle + 40;
+    if (backlog) begin
+      cmd = check_cmd(ahead);
+      cmd.fixed_start = start - 2;
+      cmd_queue[channel].push_back(cmd);
+    end
+    cmd = new();
+    cmd.check = 1;
+    cmd.mask = 8'hFF;
+    cmd.fixed_start = start;
+    for (int n = 0; n < 4; n++) begin
+      cmd.line[first_word[n]] = lines[n];
+      cmd.line[second_word[n]] = lines[n];
+      cmd.override[second_word[n]] = 1;
+      cmd.word[second_word[n]] = other_check(lines[n].pin_check());
+    end
+    cmd_queue[channel].push_back(cmd);
+
+    // data on the other channels of the half
+    for (int n = 0; n < 4; n++) begin
+      data_channel = 4 * half + (channel + 1 + n % 3) % 4;
+      cmd = data_cmd(lines[n]);
+      cmd.fixed_start = start + data_skew + ((n == 3) ? 2 : 0);
+      cmd_queue[data_channel].push_back(cmd);
+    end
+    for (int n = 0; n < ahead.size(); n++)
+      cmd_queue[4 * half + (channel + 1 + n % 3) % 4].push_back(data_cmd(ahead[n]));
+    wait_released(lines, 400);
+    if (backlog)
+      wait_released(ahead, 400);
   endtask
 
   // CORE RESET
@@ -1737,6 +1905,7 @@ module rob_tb;
   endtask
 
   task automatic test_reset_core();
+    rob_cmd cmd;
     bit [31:0] value;
     bit slverr;
     bit done;
@@ -1840,6 +2009,37 @@ module rob_tb;
     core_cycles(400);
     drain(3000);
     compare_registers("after resets");
+
+    // lane buffer overflow, channel 1 with its lane pointers past the wrap
+    core_reset(48);
+    after_core_reset("reset ahead of the overflow case", 0, 0);
+    @(posedge core_clk);
+    repeat (6) begin
+      cmd = new();
+      cmd.no_tag = 1;
+      cmd_queue[1].push_back(cmd);
+    end
+    core_cycles(120);
+    expect_reg(REG_DROP_CNT + 4, 6, "DROP_CNT[1] ahead of the overflow case");
+    lane_alone(1, 0, 6);
+    lane_alone(6, 1, 6);
+    core_cycles(100);
+    expect_reg(REG_STATUS, 32'h0000_00FF, "STATUS with six bursts waiting in a lane buffer");
+    lane_alone(1, 0, 1);
+    lane_alone(6, 1, 1);
+    core_cycles(100);
+    expect_reg(REG_STATUS, 32'h0000_42FF, "STATUS after lane buffer overflows on channels 1 and 6");
+    core_cycles(50);
+    expect_reg(REG_STATUS, 32'h0000_42FF, "STATUS overflow bits later");
+
+    // the core reset clears it
+    core_reset(48);
+    after_core_reset("core reset after a lane buffer overflow", 0);
+    set_offsets(1);
+    start_traffic();
+    core_cycles(200);
+    drain(3000);
+    compare_registers("after the overflow case");
   endtask
 
   // reads still in flight keep the lanes busy while the core is in reset
@@ -1988,6 +2188,65 @@ module rob_tb;
     end
     drain(3000);
     compare_registers("after APB resets");
+    sweep_read_reset();
+  endtask
+
+  // Core reset asserted from before the setup phase of a mailbox read to its last cycles. The
+  // completion is registered, so pslverr is required once the reset was asserted an APB cycle
+  // (plus 1 ns) before the edge at which the read completes.
+  task automatic sweep_read_reset();
+    bit [31:0] value;
+    bit slverr;
+    bit done;
+    longint started;
+    longint length;
+    realtime fell_at;
+    realtime ahead;
+    int late_hits;
+    int failed_reads;
+    apb_write(REG_DROP_CNT + 28, 32'h2D);
+    @(negedge apb_clk);
+    started = cycle;
+    apb_read(REG_DROP_CNT + 28, value);
+    length = cycle - started;
+    late_hits = 0;
+    failed_reads = 0;
+    for (int k = -12; k < length - 6; k += (k < length - 30) ? 5 : 1) begin
+      apb_write(REG_DROP_CNT + 28, 32'h2D);
+      fork
+        begin
+          if (k < 0)
+            core_cycles(-k);
+          apb_access(1'b0, REG_DROP_CNT + 28, 0, value, slverr, done);
+        end
+        begin
+          if (k > 0)
+            core_cycles(k);
+          #(0.3 * period);
+          core_rst_n = 1'b0;
+          fell_at = $realtime;
+          core_cycles(48);
+          core_rst_n = 1'b1;
+        end
+      join
+      ahead = apb_done_at - fell_at;
+      if (!done)
+        fail($sformatf("mailbox read with core reset %0d cycles in never completed", k));
+      else if (ahead > 11.0 && !slverr)
+        fail($sformatf("mailbox read completed without pslverr %0.1f ns after core reset was asserted", ahead));
+      else if (!slverr && value !== 32'h2D)
+        fail($sformatf("mailbox read of DROP_CNT[7] around a core reset returned %h", value));
+      if (slverr)
+        failed_reads++;
+      if (ahead > 11.0 && ahead < 20.0)
+        late_hits++;
+      apb_cycles(4);
+    end
+    $display("INFO core reset sweep over a %0d-cycle mailbox read: %0d reads ended with pslverr, %0d resets in the APB cycle before the completing edge",
+             length, failed_reads, late_hits);
+    if (late_hits == 0)
+      fail("bench: no core reset fell in the APB cycle before a read completed");
+    after_core_reset("after the read sweep", 0);
   endtask
 
   // MAIN
