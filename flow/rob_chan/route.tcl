@@ -1,0 +1,90 @@
+source flow/common/libs.tcl
+source flow/common/clock_report.tcl
+
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set out $build/rob_chan
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# LIBRARIES AND CLOCK TREE
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out/synth.v"}]
+read_asap7_libs [netlist_vts $netlist]
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/rob_chan_func.sdc"}]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_slow_corner_derates
+
+# LAYERS
+# M1 carries the cell pins, so signal wires start on M2, and clocks keep to M4 and up. The reserved M6 tracks,
+# rails and straps are obstructions that the router counts itself; a quarter of each layer is kept for detailed routing.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# The router accepts overflow against the adjusted capacity while raw tracks are free and only reports it,
+# so the edges over capacity are counted in the congestion report.
+proc route_globally {report} {
+  file delete $report
+  global_route -allow_congestion -verbose -congestion_iterations 100 -congestion_report_file $report
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  puts "global route overflow: $edges gcell edges"
+  return $edges
+}
+
+# GLOBAL ROUTE
+set started [clock seconds]
+route_globally $out/route_congestion.rpt
+estimate_parasitics -global_routing
+puts "after global route:"
+report_corner_slacks {slow fast}
+
+# REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement
+set overflow [route_globally $out/route_congestion.rpt]
+estimate_parasitics -global_routing
+puts "global route: [expr {[clock seconds] - $started}] s"
+
+# JUDGEMENT
+# Detailed routing starts only on a global route without overflow and with setup missed by 30 ps at most.
+set slacks [report_corner_slacks {slow fast}]
+report_clock_tree {core_clk rclk_0 rclk_1} slow
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded > $out/groute_timing.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $out/groute_timing.rpt
+write_db $out/groute.odb
+if {$overflow > 0} {
+  error "global route overflows on $overflow gcell edges, see $out/route_congestion.rpt"
+}
+set setup_slack [lindex [dict get $slacks slow setup] 0]
+if {$setup_slack < -30} {
+  error "setup misses by [format %.1f [expr {-$setup_slack}]] ps on global routes"
+}
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so this only confirms that nothing is flagged.
+puts "antenna violations: [check_antennas]"
+
+# DETAILED ROUTE
+set started [clock seconds]
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+puts "detailed route: [expr {[clock seconds] - $started}] s"
+
+# CHECKS
+drt::check_drc -output_file $out/route_check_drc.rpt
+puts "wiring faults: [check_wiring]"
+puts "antenna violations: [check_antennas]"
+
+# SAVE
+write_db $out/route.odb
+write_def $out/route.def
