@@ -59,3 +59,32 @@ check-floorplan-rob_top: $(BUILD)/rob_top/place.def
 	CHECK_LEVEL=rob_top BUILD=$(BUILD) CHECK_LEFS="$(top_lefs)" CHECK_LIBS="$(top_libs)" \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl >$(BUILD)/rob_top/check_floorplan.log 2>&1; status=$$?; \
 		grep -E "^(PASS|FAIL)|failed$$" $(BUILD)/rob_top/check_floorplan.log; exit $$status
+
+# PARTITION: CLOCK TREE, ROUTING, FINISH
+.PHONY: finish-rob_chan views-rob_chan-routed
+finish-rob_chan: $(BUILD)/rob_chan/final.gds $(BUILD)/rob_chan/route.png views-rob_chan-routed
+
+$(BUILD)/rob_chan/cts.odb: $(BUILD)/rob_chan/place.odb flow/rob_chan/cts.tcl flow/common/clock_report.tcl
+	$(call run_layout,flow/rob_chan/cts.tcl,$(@D)/cts.log)
+	grep -hE "^(slow|fast) |^(core_clk|rclk_[01]) " $(@D)/cts.log
+
+# Stops at global route on overflow or a setup miss over 30 ps; groute.odb is kept for a look
+$(BUILD)/rob_chan/route.odb: $(BUILD)/rob_chan/cts.odb flow/rob_chan/route.tcl
+	$(call run_layout,flow/rob_chan/route.tcl,$(@D)/route.log)
+	grep -hE "overflow:|^(slow|fast) |violations|faults|route: " $(@D)/route.log
+
+$(BUILD)/rob_chan/route.def: $(BUILD)/rob_chan/route.odb ;
+
+$(BUILD)/rob_chan/final.gds: $(BUILD)/rob_chan/route.odb flow/rob_chan/finish.tcl flow/common/merge_gds.py
+	$(call run_layout,flow/rob_chan/finish.tcl,$(@D)/finish.log)
+	grep -hE "^(slow|fast) |^(core_clk|rclk_[01]) |final.gds" $(@D)/finish.log
+
+$(BUILD)/rob_chan/route.png: $(BUILD)/rob_chan/route.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+		$(OPENROAD) -exit -no_init flow/common/image.tcl >$(@D)/route_image.log 2>&1
+
+# The routed views replace the placed ones, each corner in a session of its own
+views-rob_chan-routed: $(BUILD)/rob_chan/final.gds $(BUILD)/rob_chan/views.sdc
+	for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner $(call run_layout,flow/rob_chan/finish.tcl,$(BUILD)/rob_chan/views_$$corner.log); \
+	done
