@@ -16,9 +16,15 @@ P2      a9d0523   rob_chan  placement   +25.8       0            n/r     n/r    
 P2      a9d0523   rob_top   placement   -1,315.8    -95,382.4    n/r     n/r       n/r    88,576
 P3      bccdb67   rob_chan  placement   +52.5       0            n/r     n/r       n/r    4,864
 P3      bccdb67   rob_top   placement   -254.9      -25,744.6    n/r     n/r       n/r    88,617
+P4      43aab0f   rob_chan  placement   +52.5       0            n/r     n/r       n/r    4,864
+P4      43aab0f   rob_top   placement   -47.7       -2,992.5     n/r     n/r       n/r    88,722
+C1      2fab6fb   rob_chan  extracted   +17.0       0            +14.7   27 trk    0      n/r
+C2      2fab6fb   rob_chan  groute      n/r         n/r          n/r     27 trk    n/r    n/r
 ======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========
 
-n/r: not read in that run. The top's area includes the top's own cells only;
+n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
+tracks over the global router's adjusted capacity. C1 went past the overflow
+gate, which did not yet stop the run, so its routed figures are a trial. The top's area includes the top's own cells only;
 its die is 880 x 141 um with the eight partitions and 22 SRAMs as blocks.
 
 Records
@@ -27,3 +33,4 @@ Records
 * r01_first_synthesis.rst: the staging buffer and the top's size
 * r02_throughput.rst: the sustained workload below 888
 * r03_placement.rst: placed timing of both levels
+* r04_partition_route.rst: the partition's clock trees and first routing

@@ -34,3 +34,17 @@ and the partitions' own power, against shares of 1% and 2%. These rest on
 placement-stage estimates and are not sign-off figures.
 
 Not run yet: clock tree, routing, hold, DRC, LVS and the sign-off timing.
+
+Run P4 (commit 43aab0f): the reset reaches every core consumer through two
+register stages, each partition has its own phase counter, and the tag and
+allocation inputs only select between prepared values. ``rob_top`` then
+placed at -47.7 ps with -2,992.5 ps total, against the 5% mark of -46.9 ps.
+The worst paths are two broadcasts across a half::
+
+    axi1_rready -> u_half_1.u_release.r_data[498]/D    -47.7   420 ps input, 512 enables over 320 um
+    u_chan_3/lk_slot[0] (rob_chan)                      -46.6   lookup slot to four partitions
+
+Both are wires behind a late start: ``rready`` arrives 420 ps into the cycle
+and fans out to every read-data register of its half, and the lookup slot
+leaves the read stage's address multiplexer for four partitions 500 um
+apart. The floorplan check passes at the top (7 of 7).
