@@ -18,6 +18,7 @@ P3      bccdb67   rob_chan  placement   +52.5       0            n/r     n/r    
 P3      bccdb67   rob_top   placement   -254.9      -25,744.6    n/r     n/r       n/r    88,617
 P4      43aab0f   rob_chan  placement   +52.5       0            n/r     n/r       n/r    4,864
 P4      43aab0f   rob_top   placement   -47.7       -2,992.5     n/r     n/r       n/r    88,722
+P5      43aab0f   rob_top   placement   +21.4       0            n/r     n/r       n/r    89,238
 C1      2fab6fb   rob_chan  extracted   +17.0       0            +14.7   27 trk    0      n/r
 C2      2fab6fb   rob_chan  groute      n/r         n/r          n/r     27 trk    n/r    n/r
 ======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========

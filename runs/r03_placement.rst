@@ -48,3 +48,15 @@ Both are wires behind a late start: ``rready`` arrives 420 ps into the cycle
 and fans out to every read-data register of its half, and the lookup slot
 leaves the read stage's address multiplexer for four partitions 500 um
 apart. The floorplan check passes at the top (7 of 7).
+
+Run P5 (same RTL, flow change only): the top's placement stage now repairs
+setup after ``repair_design``. The repair sized and rebuffered those
+broadcasts (36,958 cells resized, 14,857 of them to another threshold; SLVT
+stays at 8.4% of the placed cells) and gave::
+
+    Iter   | ... |    WNS   |    TNS     |  Viol  |  Worst
+        0  | ... |  -84.539 |    -8813.9 |    171 | u_half_1.u_release.r_data[498]/D
+     final | ... |   17.196 |        0.0 |      0 | u_half_1.u_tag_pipe.reserve[17]/D
+
+and +21.4 ps after legalization, with no failing endpoint at SS. The
+floorplan check passes (7 of 7).

@@ -31,6 +31,10 @@ global_connect
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+
+# The last misses are broadcasts behind late inputs (rready to the read-data
+# registers, the lookup slot to the partitions): rebuffer and resize them now.
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
