@@ -35,3 +35,4 @@ Records
 * r02_throughput.rst: the sustained workload below 888
 * r03_placement.rst: placed timing of both levels
 * r04_partition_route.rst: the partition's clock trees and first routing
+* r05_mutants.rst: mutants of the top-level bench
