@@ -20,11 +20,11 @@ The four survivors, and why no test at the ports reaches them:
 * ``rob_chk_buf.v:88``, ``:89``, ``:90``: the flag that marks the oldest
   entry of a slot in a check buffer. A lost or misplaced flag only changes
   which of a slot's own words a lookup returns once the older word is
-  already in ``u_xchk``, and the specification leaves that choice free. The
-  case with two different words catches ``:88`` when it is planted in every
-  partition, but the draw plants it in one partition (``u_chan_1``), whose
-  channel the case does not use for that word pair; this is listed as a
-  weakness of the bench.
+  already in ``u_xchk``, and the specification leaves that choice free.
+  The case with two different words, which runs on channel 1, caught
+  ``:88`` on a scratch copy with the mutant in every partition, yet the
+  draw's copy in ``u_chan_1`` survived; the cause has not been found and is
+  listed as a weakness of the bench.
 * ``rob_apb.v:36`` (``apb_penable`` stuck at 1 in the start condition):
   under legal APB3 timing ``apb_pready`` is never high in a setup phase, so
   the start condition does not change.
