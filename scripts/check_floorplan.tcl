@@ -10,8 +10,10 @@ set sdc [setting CHECK_SDC flow/sdc/${level}_func.sdc]
 set scripts [setting CHECK_FLOW flow/$level]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# rob_chan's outline holds the synthesized cells and the scan swap at 56%;
+# taps, port buffers and placement repair add up to about 4 points on top.
 set limits {
-  rob_chan {utilization {53 59} layers M1-M6 chains 3
+  rob_chan {utilization {53 61} layers M1-M6 chains 3
             north {tag_* wr_* chk_* cfg_* sts_* core_clk} south {lane_* rclk*} west {core_rst_n scan_* test_mode}}
   rob_top  {utilization {10 60} layers M1-M7 chains 2
             north {sched_* axi0_* axi1_* core_clk} south {lane_* rclk*} west {apb_* core_rst_n scan_* test_mode}}
@@ -255,7 +257,21 @@ foreach script [glob -nocomplain $scripts/*.tcl] {
   }
   close $file
 }
-result layers [expr {[dict keys $found] eq [dict get $limit layers]}] "signal layers {[dict keys $found]}, [dict get $limit layers] expected"
+# Every stage's signal layers lie inside the level's range, and some stage
+# reaches its top layer.
+lassign [split [dict get $limit layers] -] low high
+set inside [expr {[dict size $found] > 0}]
+set reaches 0
+foreach range [dict keys $found] {
+  lassign [split $range -] from to
+  if {[string range $from 1 end] < [string range $low 1 end] || [string range $to 1 end] > [string range $high 1 end]} {
+    set inside 0
+  }
+  if {$to eq $high} {
+    set reaches 1
+  }
+}
+result layers [expr {$inside && $reaches}] "signal layers {[dict keys $found]}, within [dict get $limit layers] expected"
 
 # RESERVED M6 TRACKS
 # Partition supply shapes on M6 must clear every third track (0.016 + 0.192 k, 32 nm wide)

@@ -78,3 +78,16 @@ proc report_corner_slacks {corners} {
   }
   return $result
 }
+
+# Mean scan_clk arrival at each clock mux, behind the buffers that the clock tree stage put in
+proc report_scan_clock_arrivals {scene} {
+  foreach buffer [get_cells scan_clk_mux*] {
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set found [mean_pin_arrival $pin $scene]
+      if {[dict exists $found scan_clk]} {
+        puts [format "scan_clk at %-12s %6.1f ps" [get_full_name $pin] [dict get $found scan_clk]]
+      }
+    }
+  }
+}

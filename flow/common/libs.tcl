@@ -29,23 +29,43 @@ proc read_asap7_lefs {vts {extra {}}} {
   }
 }
 
+proc asap7_lib_files {vts corner} {
+  global platform
+  set pvt [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt $vts {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
+    }
+  }
+  return $files
+}
+
 # Slow and fast corners; a macro with a single view is read into both
 proc read_asap7_libs {vts {corners {slow fast}} {macro_views {}}} {
-  global platform
   define_corners {*}$corners
   foreach corner $corners {
-    set pvt [dict get {slow SS typical TT fast FF} $corner]
-    foreach vt $vts {
-      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                     SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $pvt]
-      }
+    foreach file [asap7_lib_files $vts $corner] {
+      read_liberty -corner $corner $file
     }
     foreach view $macro_views {
       read_liberty -corner $corner [string map [list %CORNER% $corner] $view]
     }
   }
+}
+
+# A second mode with scenes MODE_slow and MODE_fast on the libraries already read. The first mode must have been
+# named by set_mode before its SDC, since naming it later drops its constraints. The scenes come before the SDC,
+# because its port budgets look up the clock arrival in every scene as it is read.
+proc read_second_mode {mode vts sdc {first func}} {
+  set_mode $mode
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [asap7_lib_files $vts $corner]
+  }
+  set_mode $first
+  read_sdc -mode $mode $sdc
 }
 
 proc set_slow_corner_derates {} {

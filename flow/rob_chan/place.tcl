@@ -1,5 +1,6 @@
 source flow/common/libs.tcl
 source flow/common/scan.tcl
+source flow/common/ports.tcl
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out $build/rob_chan
@@ -17,12 +18,22 @@ set_routing_layers -signal M1-M6
 set_slow_corner_derates
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.65
+# Timing pulls the check buffer's lookup select into a knot below the lk_slot pins, between the slot registers to
+# the west and the lookup registers to the east, at about 85% local density. All of its M4 traffic then crossed one
+# column, where the M5 supply pair's via stacks also take an M4 track each rail, and global routing overflowed there.
+# The placer's own congestion estimate, with a target below its default of 1.0, spreads that knot before the tree.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 \
+  -routability_check_overflow 0.5 -density 0.65
 
 # SCAN CHAINS
 # Lane chains follow their rclk, so no chain crosses into another tree.
 stitch_scan_chains {{0 core_clk} {1 rclk_0} {2 rclk_1}} $out/chains.txt 4.0
 buffer_scan_enable 24
+
+# PORT BUFFERS
+# Clock ports keep their single mux, the clock tree stage buffers scan_clk, and scan_en and test_mode are
+# constant in every mode.
+buffer_bare_ports {core_clk rclk* scan_clk scan_en test_mode} BUFx4_ASAP7_75t_SL
 global_connect
 
 # REPAIR AND LEGALIZE

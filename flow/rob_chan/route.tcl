@@ -1,5 +1,6 @@
 source flow/common/libs.tcl
 source flow/common/clock_report.tcl
+source flow/common/ports.tcl
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out $build/rob_chan
@@ -8,8 +9,10 @@ set_thread_count $threads
 
 # LIBRARIES AND CLOCK TREE
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out/synth.v"}]
-read_asap7_libs [netlist_vts $netlist]
+set vts [netlist_vts $netlist]
+read_asap7_libs $vts
 read_db $out/cts.odb
+set_mode func
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/rob_chan_func.sdc"}]
 set_propagated_clock [all_clocks]
@@ -17,6 +20,11 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_slow_corner_derates
+
+# SHIFT MODE
+estimate_parasitics -placement
+read_second_mode shift $vts [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/sdc/rob_chan_shift.sdc"}]
+set scenes {slow fast shift_slow shift_fast}
 
 # LAYERS
 # M1 carries the cell pins, so signal wires start on M2, and clocks keep to M4 and up. The reserved M6 tracks,
@@ -44,12 +52,15 @@ set started [clock seconds]
 route_globally $out/route_congestion.rpt
 estimate_parasitics -global_routing
 puts "after global route:"
-report_corner_slacks {slow fast}
+report_corner_slacks $scenes
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
+
+# Setup repair takes out buffers, port buffers too; a port left bare gets a new one.
+buffer_bare_ports {core_clk rclk* scan_clk scan_en test_mode} BUFx4_ASAP7_75t_SL
 detailed_placement
 check_placement
 set overflow [route_globally $out/route_congestion.rpt]
@@ -58,10 +69,12 @@ puts "global route: [expr {[clock seconds] - $started}] s"
 
 # JUDGEMENT
 # Detailed routing starts only on a global route without overflow and with setup missed by 30 ps at most.
-set slacks [report_corner_slacks {slow fast}]
+set slacks [report_corner_slacks $scenes]
 report_clock_tree {core_clk rclk_0 rclk_1} slow
+report_scan_clock_arrivals shift_slow
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded > $out/groute_timing.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $out/groute_timing.rpt
+report_checks -scenes {shift_slow shift_fast} -path_delay min -group_path_count 5 -format full_clock_expanded >> $out/groute_timing.rpt
 write_db $out/groute.odb
 if {$overflow > 0} {
   error "global route overflows on $overflow gcell edges, see $out/route_congestion.rpt"

@@ -49,6 +49,14 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 450 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
+# cfg_offset and core_rst_n also reach the lanes' synchronizers under the
+# 700 ps crossing bound, which counts from the reference pin about 210 ps
+# down the clock tree. Their drivers in the top sit beside the partition
+# (the per-partition reset register) or are static while a lane carries
+# bursts (the offset), so they take 250 ps, which leaves the bound room for
+# the hold padding that the shift mode needs on the same paths.
+set_input_delay {*}$outside -max 250 [get_ports {cfg_offset* core_rst_n}]
+
 # SCAN PORTS
 # Each chain takes the budget of the core ports against its own clock.
 foreach chain {0 1 2} clock {core_clk rclk_0 rclk_1} {
