@@ -19,7 +19,7 @@ layout-rob_top: $(BUILD)/rob_top/place.png
 $(BUILD)/rob_chan/floorplan.odb: $(BUILD)/rob_chan/synth.v flow/sdc/rob_chan_func.sdc flow/rob_chan/floorplan.tcl $(common_tcl)
 	$(call run_layout,flow/rob_chan/floorplan.tcl,$(@D)/floorplan.log)
 
-$(BUILD)/rob_chan/place.odb: $(BUILD)/rob_chan/floorplan.odb flow/rob_chan/place.tcl
+$(BUILD)/rob_chan/place.odb: $(BUILD)/rob_chan/floorplan.odb flow/rob_chan/place.tcl flow/common/ports.tcl
 	$(call run_layout,flow/rob_chan/place.tcl,$(@D)/place.log)
 	grep -h "worst slack\|Percentage drop\|utilization" $(@D)/place.log
 
@@ -64,14 +64,14 @@ check-floorplan-rob_top: $(BUILD)/rob_top/place.def
 .PHONY: finish-rob_chan views-rob_chan-routed
 finish-rob_chan: $(BUILD)/rob_chan/final.gds $(BUILD)/rob_chan/route.png views-rob_chan-routed
 
-$(BUILD)/rob_chan/cts.odb: $(BUILD)/rob_chan/place.odb flow/rob_chan/cts.tcl flow/common/clock_report.tcl
+$(BUILD)/rob_chan/cts.odb: $(BUILD)/rob_chan/place.odb flow/rob_chan/cts.tcl flow/common/clock_report.tcl flow/sdc/rob_chan_shift.sdc
 	$(call run_layout,flow/rob_chan/cts.tcl,$(@D)/cts.log)
-	grep -hE "^(slow|fast) |^(core_clk|rclk_[01]) " $(@D)/cts.log
+	grep -hE "^(slow|fast|shift_slow|shift_fast) |^(core_clk|rclk_[01]) |^scan_clk at" $(@D)/cts.log
 
 # Stops at global route on overflow or a setup miss over 30 ps; groute.odb is kept for a look
-$(BUILD)/rob_chan/route.odb: $(BUILD)/rob_chan/cts.odb flow/rob_chan/route.tcl
+$(BUILD)/rob_chan/route.odb: $(BUILD)/rob_chan/cts.odb flow/rob_chan/route.tcl flow/common/ports.tcl
 	$(call run_layout,flow/rob_chan/route.tcl,$(@D)/route.log)
-	grep -hE "overflow:|^(slow|fast) |violations|faults|route: " $(@D)/route.log
+	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers" $(@D)/route.log
 
 $(BUILD)/rob_chan/route.def: $(BUILD)/rob_chan/route.odb ;
 
