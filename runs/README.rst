@@ -21,6 +21,7 @@ P4      43aab0f   rob_top   placement   -47.7       -2,992.5     n/r     n/r    
 P5      43aab0f   rob_top   placement   +21.4       0            n/r     n/r       n/r    89,238
 C1      2fab6fb   rob_chan  extracted   +17.0       0            +14.7   27 trk    0      n/r
 C2      2fab6fb   rob_chan  groute      n/r         n/r          n/r     27 trk    n/r    n/r
+C3      637ee82   rob_chan  extracted   +20.4       0            +15.6   0         0      5,304
 ======  ========  ========  ==========  ==========  ===========  ======  ========  =====  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -36,3 +37,4 @@ Records
 * r03_placement.rst: placed timing of both levels
 * r04_partition_route.rst: the partition's clock trees and first routing
 * r05_mutants.rst: mutants of the top-level bench
+* r06_partition_routed.rst: the partition routed to GDS
