@@ -46,6 +46,7 @@
    "rtl/rob_half.v",
    "rtl/rob_apb.v",
    "rtl/rob_regs.v",
+   "rtl/rob_rst_stage.v",
    "rtl/rob_top.v",
    "tb/rob_ref.sv",
    "tb/rob_tb.sv"

@@ -24,6 +24,7 @@
   "rtl/rob_half.v",
   "rtl/rob_apb.v",
   "rtl/rob_regs.v",
+  "rtl/rob_rst_stage.v",
   "rtl/rob_top.v"
  ],
  "inc": [],

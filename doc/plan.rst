@@ -237,7 +237,12 @@ buffered M5 to M7, some 300 ps at SS) into the other side's logic. We split
 the 907 ps that remain after 30 ps of uncertainty so that each side keeps
 about half: the partition is constrained with 450 ps of input and output
 delay on these ports, which leaves it 457 ps, and the top times its side
-with the partition's views. Flat timing across both levels checks the
+with the partition's views. ``cfg_offset`` and ``core_rst_n`` also reach the
+lanes' synchronizers under the 700 ps crossing bound, which counts from the
+reference pin about 210 ps down the partition's tree, and the shift mode
+needs hold padding on the same paths, so these two take 250 ps: their
+drivers in the top are the reset stage beside each partition and a static
+setting. Flat timing across both levels checks the
 split.
 
 In the shift mode every port of both levels is budgeted at half the scan

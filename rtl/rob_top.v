@@ -99,23 +99,53 @@ module rob_top (
   );
 
   // CORE RESET DISTRIBUTION
-  // Two register stages, one for each half and then one for each consumer,
-  // so that no hop spans the whole die. Every consumer has the same depth
-  // and leaves reset in the same cycle. Synthesis must not merge the copies.
-  reg [1:0] rst_group_n;            // [h] feeds half h and its partitions
-  reg [7:0] rst_chan_n;
-  reg [1:0] rst_half_n;
-  reg       rst_regs_n;
+  // Two stages, one for each half and then one for each consumer, so that
+  // no hop spans the whole die. Every consumer has the same depth and leaves
+  // reset in the same cycle. The stages assert at once with the synchronizer,
+  // so no register of the core runs from a random start while core_rst_n is
+  // low, as it would behind plain flops until their first clock edges.
+  wire [1:0] rst_group_n;           // [h] feeds half h and its partitions
+  wire [7:0] rst_chan_n;
+  wire [1:0] rst_half_n;
+  wire       rst_regs_n;
 
-  always @(posedge core_clk_mux) begin
-    rst_group_n <= {2{core_rst_sync_n}};
-  end
+  genvar h;
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : g_rst_group
+      rob_rst_stage u_rst_group_sync (
+        .clk       (core_clk_mux),
+        .rst_in_n  (core_rst_sync_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_group_n[h])
+      );
 
-  always @(posedge core_clk_mux) begin
-    rst_chan_n <= {{4{rst_group_n[1]}}, {4{rst_group_n[0]}}};
-    rst_half_n <= rst_group_n;
-    rst_regs_n <= rst_group_n[0];
-  end
+      rob_rst_stage u_rst_half_sync (
+        .clk       (core_clk_mux),
+        .rst_in_n  (rst_group_n[h]),
+        .test_mode (test_mode),
+        .rst_out_n (rst_half_n[h])
+      );
+    end
+  endgenerate
+
+  genvar r;
+  generate
+    for (r = 0; r < 8; r = r + 1) begin : g_rst_chan
+      rob_rst_stage u_rst_chan_sync (
+        .clk       (core_clk_mux),
+        .rst_in_n  (rst_group_n[r / 4]),
+        .test_mode (test_mode),
+        .rst_out_n (rst_chan_n[r])
+      );
+    end
+  endgenerate
+
+  rob_rst_stage u_rst_regs_sync (
+    .clk       (core_clk_mux),
+    .rst_in_n  (rst_group_n[0]),
+    .test_mode (test_mode),
+    .rst_out_n (rst_regs_n)
+  );
 
   // CHANNEL PHASE
   // Each partition has its own counter and decode register, reset by the
