@@ -38,3 +38,4 @@ Records
 * r04_partition_route.rst: the partition's clock trees and first routing
 * r05_mutants.rst: mutants of the top-level bench
 * r06_partition_routed.rst: the partition routed to GDS
+* r07_partition_signoff.rst: sign-off of the routed partition

@@ -2261,8 +2261,6 @@ module rob_tb;
     scan_en = 1'b0;
     scan_in = '0;
     rclk = '0;
-    core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -2356,6 +2354,13 @@ module rob_tb;
     else
       seed = 0;
     init_bench();
+    // Both resets rise and fall before the first clock edge, so that their
+    // assertion is an edge whatever value the variables start with.
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    #(0.05);
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
     apb_phase = $urandom_range(0, 9999) / 1000.0;
     watchdog_cycles = 40000;
     $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period);
