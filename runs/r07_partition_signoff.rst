@@ -67,8 +67,11 @@ assertion of the top's write band: the runs start every register and the
 bench's variables at random, and when core_rst_n started at 0 its
 assertion was no edge, so the top's asynchronous reset stages kept random
 values until their first clock edge. Both resets now rise and fall before
-the first clock edge in the bench, which makes their assertion an edge
-whatever the start value.
+the first clock edge in the bench. That alone did not pass: a stage whose
+reset input already started at 0 still saw no edge. The bench now also
+holds ``test_mode`` high for those first 50 ps, which bypasses every reset
+stage, so each one sees its reset fall. All twelve runs then pass in the
+simulator from random starts (seeds 1 to 12).
 
 An earlier whole run of the same layout (before commit 25a64c5) had also
 failed crossings (four crossings not yet listed), the port budget of

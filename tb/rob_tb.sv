@@ -2354,13 +2354,17 @@ module rob_tb;
     else
       seed = 0;
     init_bench();
-    // Both resets rise and fall before the first clock edge, so that their
-    // assertion is an edge whatever value the variables start with.
+    // Power-up, before the first clock edge: both resets fall, and test_mode
+    // bypasses every reset stage for a moment, so that each stage sees its
+    // reset fall whatever value its register starts with.
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
+    test_mode = 1'b1;
     #(0.05);
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
+    #(0.05);
+    test_mode = 1'b0;
     apb_phase = $urandom_range(0, 9999) / 1000.0;
     watchdog_cycles = 40000;
     $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period);
