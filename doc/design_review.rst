@@ -168,3 +168,12 @@ The first synthesis put a 64-word staging buffer in each half at about
 buffers, where the requirements place them, and the top's read stage looks
 them up there (interface specification, Received check words). The
 lookup answers in the same cycle as ``u_xchk``, so the latency is unchanged.
+
+The sustained workload at a 40 to 42-cycle round trip showed that two
+reserved check bursts and a 16-entry tag queue held tags back; the tag queue
+now has 20 entries and each check buffer 32 words (runs, record r02).
+
+The core reset reaches the partitions, the halves and the register file
+through two stages that assert with the synchronizer and release one edge
+each, so that no hop spans the die and no core register runs from its
+start value while the reset is asserted (runs, records r03 and r07).
