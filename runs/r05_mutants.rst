@@ -28,3 +28,6 @@ The four survivors, and why no test at the ports reaches them:
 * ``rob_apb.v:36`` (``apb_penable`` stuck at 1 in the start condition):
   under legal APB3 timing ``apb_pready`` is never high in a setup phase, so
   the start condition does not change.
+
+Adding the reset stages (commit 25a64c5) changed the draw: at commit
+0333fca the top's bench caught 25 of 30, and the miss is listed as pending.
