@@ -176,7 +176,7 @@ outputs stay valid. A slot is freed only after its line has left stage D.
 Cell counts
 ~~~~~~~~~~~
 
-From synthesis at commit bccdb67 (gatesyn, SS corner, registers kept):
+From synthesis at commit bccdb67 (SS corner, registers kept):
 
 ==========  =============  ======  ==========  ===============================
 level       cells          flops   estimate    main parts
