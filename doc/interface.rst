@@ -317,8 +317,10 @@ the head of the queue, marks it released, and makes its successor ID head.
 The picked line is read from the SRAMs, checked and corrected, and offered on
 the R channel in the fifth cycle after the pick if the channel is not stalled. The half's
 queue head then moves past it, one slot a cycle, once the line's SRAM outputs
-are registered at the end of stage D, and the slot is free for allocation
-again.
+are registered at the end of stage D and a check word of the slot has been
+drained into ``u_xchk``, and the slot is free for allocation again. A slot
+therefore never comes back while its check word still waits in a check buffer,
+where the lookup of the slot's next line would find it.
 
 Correction
 ~~~~~~~~~~
@@ -361,7 +363,9 @@ a burst with no tag                                read out and dropped if the t
                                                    scheduler tags every burst it commands
 two check words for one slot                       the report of the later word is dropped and counted in
                                                    ``PROTO_CNT``; both words still reach ``u_xchk``, and the
-                                                   line is checked against one of them (which one is free)
+                                                   line is checked against one of them (which one is free);
+                                                   the slot is freed once either word has drained, so its
+                                                   next line may be checked against the other
 a check word for a slot that is not allocated      its report is dropped and counted in ``PROTO_CNT``; the
                                                    word still reaches ``u_xchk``, so the slot's next line may
                                                    be checked against it (which word is free)

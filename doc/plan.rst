@@ -171,7 +171,8 @@ O      R channel output register and one skid entry
 The R channel's ready arrives 420 ps into the cycle, too late for the pick,
 so every stage advances on one registered enable taken from the skid buffer.
 During a stall the SRAMs re-read the address of the line in stage D, so their
-outputs stay valid. A slot is freed only after its line has left stage D.
+outputs stay valid. A slot is freed only after its line has left stage D and a
+check word of the slot has been drained into ``u_xchk``.
 
 Cell counts
 ~~~~~~~~~~~

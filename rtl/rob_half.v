@@ -164,6 +164,8 @@ module rob_half (
     .dp_set_valid  (dp_set_valid),
     .dp_set_slot   (dp_set_slot),
     .cp_set        (cp_set),
+    .drain_valid   (x_wr_en),
+    .drain_slot    (x_wr_addr),
     .slot_valid    (slot_valid),
     .slot_cp       (slot_cp),
     .ev_proto_data (ev_proto_data),

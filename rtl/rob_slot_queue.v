@@ -13,6 +13,8 @@ module rob_slot_queue (
   input          dp_set_valid,
   input  [6:0]   dp_set_slot,
   input  [127:0] cp_set,
+  input          drain_valid,
+  input  [6:0]   drain_slot,
   output [127:0] slot_valid,
   output [127:0] slot_cp,
   output         ev_proto_data,
@@ -30,6 +32,7 @@ module rob_slot_queue (
   reg [127:0] id_head;
   reg [127:0] released;
   reg [127:0] done;
+  reg [127:0] undrained;            // check word reported and not yet drained into u_xchk
   reg [127:0] eligible;             // valid & both present & ID head & not released
   reg [127:0] succ_valid;
   reg [5:0]   slot_rid  [0:127];
@@ -169,11 +172,26 @@ module rob_slot_queue (
 
   assign ev_proto_data = proto_q;
 
+  // UNDRAINED CHECK WORDS
+  // A slot's check word may still wait in its partition's check buffer after
+  // the line is read, and the buffer would answer the lookup of the slot's
+  // next line with it. The slot stays at the queue head until a word of the
+  // slot has been drained; a drain in the cycle of the report wins.
+  wire [127:0] drain_dec = drain_valid ? (128'd1 << drain_slot) : 128'd0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      undrained <= 128'd0;
+    else
+      undrained <= (undrained | cp_set) & ~drain_dec;
+  end
+
   // QUEUE HEAD
   wire         head_valid    = valid[queue_head];
   wire         head_released = released[queue_head];
   wire         head_done     = done[queue_head];
-  wire         free          = head_valid & head_released & head_done;
+  wire         head_drained  = ~undrained[queue_head];
+  wire         free          = head_valid & head_released & head_done & head_drained;
   wire [127:0] free_dec      = free ? (128'd1 << queue_head) : 128'd0;
 
   always @(posedge core_clk) begin
