@@ -45,8 +45,8 @@ check-latency-bad: check-latency-files
 	echo "PASS latency-bad: $$(grep -h '^LATENCY FAIL' $(latency_dir)/bad.log)"
 
 # REUSED SLOT
-# The bench's case of a slot given out again before its old check word has drained. The design fails it
-# today, and it stays in as a listed miss; the sign-off bench takes twelve runs at most.
+# The bench's case of a slot given out again soon after its line was read, while its old check word could
+# still wait in a partition's check buffer; the sign-off bench takes twelve runs at most, so it runs here.
 check-slot-reuse: check-latency-files
 	$(POPPY) sim -f $(latency_dir)/files.f --top rob_tb $(poppy_options) +test=slot_reuse +period_ns=0.937 \
 		>$(latency_dir)/slot_reuse.log 2>&1; status=$$?; \
