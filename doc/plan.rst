@@ -279,6 +279,15 @@ channels above their halves, APB, resets and scan on the west.
 The registers that drive the partitions' ``cfg_offset``, ``cfg_phase`` and
 ``core_rst_n`` pins stand beside those pins, one copy for each partition.
 
+The top is laid out with two abstracts of its own making. The partition's is
+its exact shapes along a 1 um rim, with its interior blocked on M1 to M5 and
+all of M6. The SRAM's is the kit's with its M4 supply stripes starting where the
+macro's M4 obstruction starts, 76 nm from the signal pins. In the kit's
+abstract the stripes start 24 nm from the pins, under the 72 nm that the
+technology asks beside a wide wire, and the router left a marker at 130 of
+each macro's 210 pins (runs/r12). Both abstracts are written by scripts from
+the partition's routed database and the kit's file at build time.
+
 Clock trees
 -----------
 
@@ -291,5 +300,7 @@ level above the nearest register leaf. Each ``rclk`` port meets its
 partition's pin directly. ``scan_clk`` runs from the west port on a trunk
 of buffers above the partitions, with a buffer beside each partition's pin
 and a riser to the two muxes; in the shift mode the APB tree is delayed to
-the core tree's depth. Clock wires run on M4 to M7 and the buffers are SLVT
+the core tree's depth, and each partition's drop by a chain of buffers
+until the partitions' registers are clocked with the top's (about 250 ps
+without it, runs/r12). Clock wires run on M4 to M7 and the buffers are SLVT
 (runs/r08).

@@ -113,7 +113,7 @@ VT_CHAN_DEF ?= $(BUILD)/rob_chan/final.def
 VT_TOP_DEF ?= $(BUILD)/rob_top/final.def
 VT_SLVT_LIMIT ?= 28
 VT_BANDS ?= rob_chan=56:70 rob_top=10:60
-vt_lefs = '$(asap7)/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(asap7)/lef/fakeregfile_128x64.lef $(BUILD)/rob_chan/rob_chan.lef
+vt_lefs = '$(asap7)/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(BUILD)/sram/fakeregfile_128x64.lef $(BUILD)/rob_chan/rob_chan.lef
 
 check-vt-util:
 	mkdir -p $(CHECKS)

@@ -7,7 +7,7 @@ set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS)
 
 # LAYOUT
 set vts [netlist_vts $def]
-read_asap7_lefs $vts [list $platform/lef/fakeregfile_128x64.lef $build/rob_chan/rob_chan.lef]
+read_asap7_lefs $vts [list $build/sram/fakeregfile_128x64.lef $build/rob_chan/rob_chan.lef]
 read_asap7_libs $vts {slow} [list $platform/lib/NLDM/fakeregfile_128x64.lib $build/rob_chan/rob_chan_%CORNER%.lib]
 read_def $def
 write_verilog $out.v

@@ -19,7 +19,7 @@ sdc = ["flow/sdc/rob_top_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lef = "build/sram/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 [[macro]]

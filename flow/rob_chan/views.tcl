@@ -29,7 +29,7 @@ set library [expr {$mode eq "func" ? "rob_chan_$corner" : "rob_chan_shift_$corne
 write_timing_model -corner $corner -library_name $library -cell_name rob_chan $views/rob_chan_${mode}_$corner.lib
 
 # ABSTRACT
-# Every layer that the partition routes on is blocked whole, so the top stays off M1 to M6.
+# The exact shapes; flow/common/partition_lef.py then blocks the interior below M6 and keeps them along the edges.
 if {$corner eq "slow" && $mode eq "func"} {
-  write_abstract_lef -bloat_occupied_layers $views/rob_chan.lef
+  write_abstract_lef $views/rob_chan_exact.lef
 }

@@ -63,7 +63,7 @@ analyze_power_grid -net VSS -corner slow -vsrc $out/bumps_VSS.vsrc
 
 # GDS
 # The partitions' own layouts replace their abstracts; the SRAM model has no layout and stays a black box.
-set ::env(MERGE_LEFS) "$platform/lef/fakeregfile_128x64.lef $partition/rob_chan.lef"
+set ::env(MERGE_LEFS) "$build/sram/fakeregfile_128x64.lef $partition/rob_chan.lef"
 set ::env(MERGE_GDS) $partition/final.gds
 set ::env(MERGE_EMPTY) fakeregfile_128x64
 exec klayout -zz -rd def_file=$out/final.def -rd gds_file=$out/final.gds -r flow/common/merge_gds.py >@ stdout 2>@ stderr

@@ -10,7 +10,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 # LIBRARIES AND NETLIST
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out/synth.v"}]
 set vts [netlist_vts $netlist]
-read_asap7_lefs $vts [list $platform/lef/fakeregfile_128x64.lef $partition/rob_chan.lef]
+read_asap7_lefs $vts [list $build/sram/fakeregfile_128x64.lef $partition/rob_chan.lef]
 read_asap7_libs $vts {slow fast} [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition/rob_chan_%CORNER%.lib]
 read_verilog $netlist
 link_design rob_top
@@ -187,8 +187,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
+# M7 runs to the die's edges: cut back to the partitions' lowest M6 strap, a stripe's end met the via there
+# in an L. M8's straps of 1.6 um need 1 um between them where they run side by side.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {25.0 - $margin}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
