@@ -447,6 +447,47 @@ set apb_mux [dict get $muxes_of apb_clk]
 set core_mux [dict get $muxes_of core_clk]
 lappend delay_buffers {*}[delay_tree $apb_mux apb_clk {register_centre_of_tree $apb_mux shift_slow} \
   {register_centre_of_tree $core_mux shift_slow}]
+
+# The partitions take scan_clk from the trunk at their own pins, while the top's registers get it through the
+# clock muxes and the core tree: the partitions' registers were clocked about 250 ps earlier, so every chain
+# from a partition into the band missed hold by up to 390 ps in the shift mode, and the repair's buffers sat on
+# functional paths as well (rready to the R channels' output registers). Each partition's drop buffer is fed
+# through a chain of buffers, one more on each drop a round, until the partitions' registers centre on the top's.
+proc scan_clk_centres {} {
+  global partition core_mux
+  set paths [view_clock_tree_paths $partition/rob_chan_slow.lib]
+  set lows {}
+  set highs {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rob_chan" *] -filter "lib_pin_name == scan_clk"] {
+    set arrival [dict get [mean_pin_arrival $pin shift_slow] scan_clk]
+    set slew [get_property $pin slew_max]
+    set index [dict get $paths scan_clk slews]
+    lappend lows [expr {$arrival + [table_value $index [dict get $paths scan_clk min] $slew]}]
+    lappend highs [expr {$arrival + [table_value $index [dict get $paths scan_clk max] $slew]}]
+  }
+  set partitions [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0}]
+  return [list [register_centre_of_tree $core_mux shift_slow] $partitions]
+}
+set drop_buffers [lmap channel [lsort -integer [dict keys $drops]] {lindex [dict get $drops $channel] 0}]
+unset_dont_touch $drop_buffers
+for {set round 0} {$round < 24} {incr round} {
+  lassign [scan_clk_centres] top_centre partitions_centre
+  puts [format "scan_clk round %d: partitions' registers centre at %.1f ps, the top's at %.1f ps" \
+    $round $partitions_centre $top_centre]
+  if {$top_centre - $partitions_centre < 15.0} {
+    break
+  }
+  foreach drop $drop_buffers {
+    set input [get_pins [get_full_name $drop]/A]
+    lassign [pin_location $input] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location [list [expr {$x - 1.0}] $y] \
+      -buffer_name scan_clk_delay -net_name scan_clk_delay]
+    [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
+    lappend delay_buffers $buffer
+  }
+  estimate_parasitics -placement
+}
+set_dont_touch $drop_buffers
 detailed_placement
 set_dont_touch $delay_buffers
 
@@ -474,6 +515,7 @@ report_checks -scenes {shift_slow shift_fast} -path_delay min -group_path_count 
 report_clock_tree {core_clk apb_clk} slow
 report_partition_clocks slow
 report_partition_clocks fast
+puts [format "scan_clk at shift_slow: the top's registers centre at %.1f ps, the partitions' at %.1f ps" {*}[scan_clk_centres]]
 report_design_area
 
 # SAVE

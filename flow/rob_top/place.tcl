@@ -69,12 +69,14 @@ proc driver_cone {net depth} {
       continue
     }
     lappend cone $driver
-    if {[[$driver getMaster] isSequential] || $depth == 0} {
+    # Buffers and inverters that the timing-driven placement adds cost no depth.
+    set through [regexp {^(BUF|INV)} [[$driver getMaster] getName]]
+    if {[[$driver getMaster] isSequential] || ($depth == 0 && !$through)} {
       continue
     }
     foreach input [$driver getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend cone {*}[driver_cone [$input getNet] [expr {$depth - 1}]]
+        lappend cone {*}[driver_cone [$input getNet] [expr {$through ? $depth : $depth - 1}]]
       }
     }
   }
@@ -108,7 +110,8 @@ foreach inst [$block getInsts] {
   }
 }
 set pinned [lsort -unique [lmap cell $pinned {$cell getName}]]
-puts "cells moved beside partition pins: [llength $pinned]"
+set pinned_registers [llength [lmap name $pinned {expr {[[[$block findInst $name] getMaster] isSequential] ? $name : [continue]}}]]
+puts "cells moved beside partition pins: [llength $pinned], $pinned_registers of them registers"
 
 # SCAN CHAINS
 # The partitions' chains already pass through their own scan ports in the netlist.

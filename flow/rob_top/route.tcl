@@ -66,7 +66,9 @@ puts "after global route:"
 report_corner_slacks $scenes
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+# No repair_design here: on the global routes it counted some 5,800 long wires and strung 30,000 small
+# buffers along them (the broadcasts of the lookup slot to the partitions took some 40 each), and setup fell
+# from -38 to -216 ps. The tree stage has already repaired slew and load on placement estimates.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
 
@@ -82,8 +84,7 @@ puts "global route: [expr {[clock seconds] - $started}] s"
 # Detailed routing starts only on a global route without overflow beyond the few edges below, and with
 # setup missed by 90 ps at most;
 # on this kit setup came out 20 to 45 ps better after detailed routing and extraction than on global routes,
-# and the rest is left to the repair on the routed design. The misses here are the R channels' rready
-# broadcasts into the output registers, which carry hold buffers.
+# and the rest is left to the ECO on the extracted layout.
 set slacks [report_corner_slacks $scenes]
 report_clock_tree {core_clk apb_clk} slow
 report_partition_clocks slow
