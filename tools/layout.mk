@@ -8,7 +8,8 @@ common_tcl = flow/common/libs.tcl flow/common/tracks.tcl flow/common/scan.tcl
 chan = $(BUILD)/rob_chan
 top = $(BUILD)/rob_top
 partition_views = $(chan)/rob_chan.lef $(chan)/rob_chan_slow.lib $(chan)/rob_chan_typical.lib $(chan)/rob_chan_fast.lib
-top_lefs = $(platform)/lef/fakeregfile_128x64.lef $(chan)/rob_chan.lef
+sram_lef = $(BUILD)/sram/fakeregfile_128x64.lef
+top_lefs = $(sram_lef) $(chan)/rob_chan.lef
 top_libs = $(platform)/lib/NLDM/fakeregfile_128x64.lib $(chan)/rob_chan_slow.lib
 
 # The partition's views come from the routed partition; VIEW_STAGE=place gives those of the placed one, for early runs.
@@ -83,7 +84,7 @@ $(chan)/rob_chan_slow.lib: $(call stamp,chan_views)
 	done
 else
 $(call stamp,chan_views): $(chan)/final.gds $(chan)/final.odb $(chan)/final.spef $(chan)/views.sdc $(chan)/views_shift.sdc \
-		flow/rob_chan/views.tcl flow/common/merge_views.py flow/common/notch_lef.py FORCE
+		flow/rob_chan/views.tcl flow/common/merge_views.py flow/common/partition_lef.py FORCE
 	@$(make_stamp)
 $(chan)/rob_chan_slow.lib: $(call stamp,chan_views)
 	for corner in slow typical fast; do \
@@ -93,13 +94,18 @@ $(chan)/rob_chan_slow.lib: $(call stamp,chan_views)
 		python3 flow/common/merge_views.py $(@D)/rob_chan_func_$$corner.lib $(@D)/rob_chan_shift_$$corner.lib \
 			-o $(@D)/rob_chan_$$corner.lib --checked 'scan_in*' --driven 'scan_out*' --outputs 'scan_out*' || exit 1; \
 	done
-	mv $(@D)/rob_chan.lef $(@D)/rob_chan_bloated.lef
-	python3 flow/common/notch_lef.py $(@D)/rob_chan_bloated.lef -o $(@D)/rob_chan.lef
+	python3 flow/common/partition_lef.py $(@D)/rob_chan_exact.lef -o $(@D)/rob_chan.lef
 endif
 $(chan)/rob_chan_typical.lib $(chan)/rob_chan_fast.lib $(chan)/rob_chan.lef: $(chan)/rob_chan_slow.lib ;
 
 # TOP
-$(call stamp,top_floorplan): $(top)/synth.v flow/sdc/rob_top_func.sdc flow/rob_top/floorplan.tcl $(common_tcl) $(partition_views) FORCE
+# The SRAM abstract that the top is laid out with: the kit's, with its supply stripes clear of the pins.
+$(sram_lef): $(platform)/lef/fakeregfile_128x64.lef flow/common/sram_lef.py
+	mkdir -p $(@D)
+	python3 flow/common/sram_lef.py $< -o $@
+
+$(call stamp,top_floorplan): $(top)/synth.v flow/sdc/rob_top_func.sdc flow/rob_top/floorplan.tcl $(common_tcl) $(partition_views) \
+		$(sram_lef) FORCE
 	@$(make_stamp)
 $(top)/floorplan.odb: $(call stamp,top_floorplan)
 	$(call run_layout,flow/rob_top/floorplan.tcl,$(@D)/floorplan.log)
@@ -122,7 +128,15 @@ $(top)/route.odb: $(call stamp,top_route)
 	$(call run_layout,flow/rob_top/route.tcl,$(@D)/route.log)
 	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers" $(@D)/route.log
 
-$(call stamp,top_finish): $(top)/route.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py FORCE
+# The ECO extracts the routed top in a session of its own and repairs what misses on those parasitics.
+$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl FORCE
+	@$(make_stamp)
+$(top)/eco.odb: $(call stamp,top_eco)
+	ECO_EXTRACT=1 $(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco_extract.log)
+	$(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco.log)
+	grep -hE "^ECO|^(slow|fast|shift_slow|shift_fast) |wiring faults|violations" $(@D)/eco.log
+
+$(call stamp,top_finish): $(top)/eco.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py FORCE
 	@$(make_stamp)
 $(top)/final.gds: $(call stamp,top_finish)
 	$(call run_layout,flow/rob_top/finish.tcl,$(@D)/finish.log)
