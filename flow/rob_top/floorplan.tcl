@@ -204,13 +204,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rob_chan -halo $chan_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# SRAM supply pins run east-west on M4; M5 straps cross them and M6 straps cross those
+# SRAM supply pins run east-west on M4; M5 straps cross them, M6 straps cross those, and two pairs of M7
+# straps of their own take them to the M8 straps. The core's M7 pairs stand 10.8 um apart, wider than a
+# macro, and four SRAMs that no VDD strap crossed dropped 100 mV.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $sram_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
 
 # SCAN FLOPS
