@@ -26,6 +26,11 @@ T3      d984be7   rob_top   groute      -105.0      -9,411.8     +13.7   2,407  
 T6      04cb591   rob_top   groute      -61.2       -1,335.9     +18.4   136       n/r     n/r
 T7      04cb591   rob_top   groute      -67.3       -10,249.5    +6.1    18        n/r     n/r
 T13     9f8fd96   rob_top   routed      -74.3       -15,998.9    +17.0   4         19,771  n/r
+T14     ecbc7fb   rob_top   groute      -136.8      -20,082.3    +13.5   2         n/r     n/r
+T15     ecbc7fb   rob_top   routed      -6.0        -61.7        +3.0    2         69      n/r
+T16     ecbc7fb   rob_top   routed      -10.0       -138.3       +15.0   2         7,194   n/r
+T17     5031c88   rob_top   extracted   +1.9        0            +27.5   2         60      91,379
+T18     3689441   rob_top   extracted   +5.1        0            +25.7   2         53      91,713
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -35,7 +40,12 @@ its die was 880 x 141 um with the eight partitions and 22 SRAMs as blocks up
 to P5, and is 1,152.0 x 211.4 um from T13. The top's T runs are after its
 clock tree; T7 and T13 had local changes between commits (gates and layer
 adjustments) that runs/r08 and runs/r10 describe. T13's slack is on global
-routes, since its routed layout shorts and was not extracted.
+routes, since its routed layout shorts and was not extracted. T14 to T16 ran
+on the RTL of commit ecbc7fb with the layout scripts that commit 5031c88
+holds, less the changes that runs/r12 gives for each; T15 and T16 give slack
+on global routes, T17 and T18 after the ECO and the finish stage's
+extraction, with their area from that stage. T18 is the layout of the top's
+second sign-off run (runs/r13).
 
 Records
 -------
@@ -50,3 +60,5 @@ Records
 * r08_top_clock_tree.rst: the top's clock trees and global routing
 * r09_partition_signoff2.rst: the partition's second sign-off run
 * r10_top_route.rst: the top routed to GDS, with violations left
+* r11_top_signoff.rst: the top's first sign-off run
+* r12_top_abstracts.rst: the top routed with its own abstracts, and the ECO
