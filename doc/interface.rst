@@ -319,8 +319,9 @@ the R channel in the fifth cycle after the pick if the channel is not stalled. T
 queue head then moves past it, one slot a cycle, once the line's SRAM outputs
 are registered at the end of stage D and a check word of the slot has been
 drained into ``u_xchk``, and the slot is free for allocation again. A slot
-therefore never comes back while its check word still waits in a check buffer,
-where the lookup of the slot's next line would find it.
+with one check word therefore never comes back while that word still waits in
+a check buffer, where the lookup of the slot's next line would find it; a slot
+with two is covered under the outcomes below.
 
 Correction
 ~~~~~~~~~~

@@ -182,3 +182,75 @@ What was not checked
   netlist we ran ``test=errors`` from one random start and
   ``test=reset_core`` from three random starts and all ones; all passed. The
   synthesized netlists and the top's netlist were not run.
+
+Partition draw on the RTL of commit ecbc7fb
+-------------------------------------------
+
+With the queue head now held until a check word of its slot has drained,
+we drew the partition again with the bench as committed. It caught 25 of 30
+and 18 of 20, with the same survivors as before (10, 12, 17, 22 and 28, and
+control 104 and 109).
+
+Mutant 12 does reach the ports. The row above is right for the line whose
+slot holds the two words, but the slot's next line shows it. If a stray
+second word of a slot is written in the cycle in which the slot's first word
+is freed, the mutated buffer does not mark the stray word first. The slot is
+then given out again, since its first word has drained, and the next line's
+lookup misses in the buffer while the stray word is still there. It falls
+back to ``u_xchk``, which holds the previous line's word. The specification
+allows the next line to be checked against its own word or the stray word,
+never the previous line's.
+
+The new case is in ``test=directed``:
+
+* Half 0's queue is filled with 128 lines. The eight oldest have their data
+  in and their check words in entries 24 to 31 of channel 0's buffer, behind
+  twelve words of other lines. The bench counts the words sent to each
+  channel since the core reset and pads the buffer with a few lines first to
+  place them there.
+* Channels 1 to 3 take 32 check words each, so channel 0 drains one word
+  every four cycles and the eight frees are four cycles apart.
+* Each of the eight slots gets a stray word, equal to the check word of the
+  slot's next line, in single-word bursts in consecutive phase slots. The
+  writes fall from four cycles before to three cycles after the frees, and
+  the fifth is written in the cycle in which its slot's word leaves entry 28.
+* Each slot's next line is allocated as the slot is freed, takes its own check
+  word on channel 0 and its data on channels 1 to 3, and is looked up while
+  its stray word waits behind eleven others. It must come back clean.
+
+On the draw's mutated netlist with the new bench, ``test=directed`` with
+mutant 12 switched on ends::
+
+    ERROR cycle 9023: half 0 rid 4 slot 94 word 4 is c174d767b740be5e, expected c974d767b740be5e
+    ERROR cycle 9392: directed UE_CNT[0] (058) reads 00000001, expected 00000000
+    ERROR cycle 9542: directed ERR_LOG0[0] reads c45e008e, expected 00000000
+    BENCH FAIL: 3 errors
+
+and it passes with no mutant switched on. The timing holds for the lane
+phases of this run. With the phases of ``+seed=2`` to ``+seed=4`` the same
+netlist failed on the fifth line as well, and the unmutated RTL passed with
+``+seed=1`` to ``+seed=6``.
+
+The draw with the new bench caught mutant 12 in ``test=directed`` and
+nothing else changed.
+
+==================  ================  ================
+partition draw      bench before      bench after
+==================  ================  ================
+all                 25 of 30 (83.3%)  26 of 30 (86.7%)
+control             18 of 20          18 of 20
+==================  ================  ================
+
+Both bars are now met, and the partition's pending row for mutants is taken
+off.
+
+The other survivors stay as given in the table above. Mutant 22 needs three
+words of one slot in one buffer, mutant 17 changes ``wr_ecc`` only while its
+valid is low, mutant 28 writes one lane buffer row half an ``rclk`` cycle
+early, and mutant 10 releases one lane's reset one ``rclk`` edge early.
+
+What was not checked: the new case was not run on the synthesized netlists,
+and it kills mutant 12 only because its stray word meets the free in entry
+28. A mutant of the same flag in another entry would need the padding moved.
+The top's bench passed as a whole with the new case, all twelve runs in
+31.4 s of simulation against the limit of 40 s.

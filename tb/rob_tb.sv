@@ -196,6 +196,7 @@ module rob_tb;
   longint  turnaround_sum [8];
   longint  turnaround_count [8];
   int      drop_sent [8];
+  int      check_words [8];               // words into each check buffer since the core reset
   bit      tag_probe;
   longint  lines_made;
 
@@ -400,6 +401,7 @@ module rob_tb;
     // pin times
     stopped = lane_stopped[2 * channel] || lane_stopped[2 * channel + 1];
     if (cmd.check) begin
+      check_words[channel] += $countones(cmd.mask);
       for (int w = 0; w < 8; w++) begin
         if (!cmd.mask[w])
           continue;
@@ -889,6 +891,7 @@ module rob_tb;
       cmd_queue[c].delete();
       ahead_group[c].delete();
       drop_sent[c] = 0;
+      check_words[c] = 0;
     end
     for (int lane = 0; lane < 16; lane++)
       lane_offset[lane] = 0;
@@ -1624,6 +1627,127 @@ module rob_tb;
     wait_released(lines, 600);
   endtask
 
+  // A stray second check word of a slot written in the cycle in which the slot's first word is
+  // freed must still answer the lookups of the slot's next line. Eight lines at the head of a full
+  // queue on half 0 have their words in a row of channel 0's buffer, which drains one word every
+  // four cycles behind three busy channels. Each gets a stray word, equal to the check word of the
+  // slot's next line, in bursts spaced so that the eight writes fall at eight consecutive offsets
+  // from the frees.
+  task automatic case_word_at_free(int stray_lead);
+    rob_line heads [$];
+    rob_line fill [$];
+    rob_line next [$];
+    rob_line every [$];
+    rob_cmd cmd;
+    longint start;
+    int saved_trip [8];
+    int taken;
+    int word;
+
+    // Pad channel 0's buffer so that the fifth head's word lands in entry 28, whose flag the
+    // partition's draw mutates. With the lane phases of this run, that head's stray word is the
+    // one written in the cycle of the free.
+    taken = (44 - check_words[0] % 32) % 32;
+    if (taken > 0) begin
+      queue_lines(0, taken, -1, -1, fill);
+      wait_allocated(fill);
+      @(posedge core_clk);
+      for (int b = 0; b < taken; b += 8) begin
+        every = fill[b : (b + 7 < taken) ? b + 7 : taken - 1];
+        cmd_queue[0].push_back(check_cmd(every));
+      end
+      foreach (fill[i])
+        cmd_queue[1 + i % 3].push_back(data_cmd(fill[i]));
+      wait_released(fill, 600);
+      fill.delete();
+    end
+
+    for (int i = 0; i < 8; i++)
+      heads.push_back(queued_line(0, i));
+    for (int i = 0; i < 120; i++)
+      fill.push_back(queued_line(0, 8 + i % 56));
+    wait_allocated(fill);
+    for (int i = 0; i < 8; i++)
+      next.push_back(queued_line(0, i));
+    @(posedge core_clk);
+    foreach (heads[i])
+      cmd_queue[1 + i % 3].push_back(data_cmd(heads[i]));
+    while (cmd_queue[1].size() + cmd_queue[2].size() + cmd_queue[3].size() != 0)
+      @(posedge core_clk);
+    core_cycles(40);
+    while (cycle % 4 != 0)
+      @(posedge core_clk);
+    start = cycle + 40;
+    for (int c = 0; c < 4; c++)
+      while (start < last_start[c] + 8)
+        start += 4;
+
+    // channel 0 buffer: twelve fillers, the eight heads, four fillers
+    taken = 0;
+    for (int b = 0; b < 3; b++) begin
+      cmd = new();
+      cmd.check = 1;
+      cmd.mask = 8'hFF;
+      for (int j = 0; j < 8; j++)
+        if (8 * b + j >= 12 && 8 * b + j < 20)
+          cmd.line[j] = heads[8 * b + j - 12];
+        else
+          cmd.line[j] = fill[taken++];
+      cmd.fixed_start = start + 8 * (b / 2) + 2 * (b % 2);
+      cmd_queue[0].push_back(cmd);
+    end
+
+    // stray words, one a burst, at beats 0 to 3 of bursts in consecutive phase slots
+    for (int i = 0; i < 8; i++) begin
+      word = 2 * (i % 4);
+      cmd = new();
+      cmd.check = 1;
+      cmd.mask = 8'h01 << word;
+      cmd.line[word] = heads[i];
+      cmd.override[word] = 1;
+      cmd.word[word] = next[i].pin_check();
+      cmd.fixed_start = start + stray_lead + 8 * (i / 2) + 2 * (i % 2) + 4 * (i / 4);
+      cmd_queue[0].push_back(cmd);
+    end
+
+    // the other channels keep the drain busy
+    for (int c = 1; c < 4; c++)
+      for (int b = 0; b < 4; b++) begin
+        cmd = new();
+        cmd.check = 1;
+        cmd.mask = 8'hFF;
+        for (int j = 0; j < 8; j++)
+          cmd.line[j] = fill[taken++];
+        cmd.fixed_start = start + 8 * (b / 2) + 2 * (b % 2);
+        cmd_queue[c].push_back(cmd);
+      end
+
+    // next lines of the head slots
+    saved_trip = round_trip;
+    for (int c = 0; c < 4; c++)
+      round_trip[c] = 4;
+    foreach (next[i]) begin
+      every.delete();
+      every.push_back(next[i]);
+      wait_allocated(every);
+      $display("INFO word at free: slot %0d given out again in cycle %0d", next[i].slot, next[i].alloc_cycle);
+      cmd_queue[0].push_back(check_cmd(every));
+      cmd_queue[1 + i % 3].push_back(data_cmd(next[i]));
+    end
+    wait_released(next, 400);
+    round_trip = saved_trip;
+    while (taken < fill.size()) begin
+      every.delete();
+      while (taken < fill.size() && every.size() < 8)
+        every.push_back(fill[taken++]);
+      cmd_queue[0].push_back(check_cmd(every));
+    end
+    foreach (fill[i])
+      cmd_queue[i % 4].push_back(data_cmd(fill[i]));
+    every = {heads, fill, next};
+    wait_released(every, 2000);
+  endtask
+
   task automatic test_directed();
     for (int lane = 0; lane < 16; lane++) begin
       lane_base[lane] = $urandom_range(0, 999) / 1000.0 * period;
@@ -1656,6 +1780,7 @@ module rob_tb;
     case_check_flood();
     case_retire_alloc();
     case_drain_share();
+    case_word_at_free(48);
     drain(2000);
     compare_registers("directed");
   endtask
@@ -2626,6 +2751,7 @@ module rob_tb;
       turnaround_count[c] = 0;
       bursts[c] = 0;
       drop_sent[c] = 0;
+      check_words[c] = 0;
       channel_on[c] = 1'b1;
       check_ahead[c] = 1'b0;
       open_pending[c] = 1'b0;
