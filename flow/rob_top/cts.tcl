@@ -452,41 +452,47 @@ lappend delay_buffers {*}[delay_tree $apb_mux apb_clk {register_centre_of_tree $
 # clock muxes and the core tree: the partitions' registers were clocked about 250 ps earlier, so every chain
 # from a partition into the band missed hold by up to 390 ps in the shift mode, and the repair's buffers sat on
 # functional paths as well (rready to the R channels' output registers). Each partition's drop buffer is fed
-# through a chain of buffers, one more on each drop a round, until the partitions' registers centre on the top's.
+# through a chain of buffers, one more a round, until that partition's registers centre on the top's.
 proc scan_clk_centres {} {
   global partition core_mux
   set paths [view_clock_tree_paths $partition/rob_chan_slow.lib]
-  set lows {}
-  set highs {}
+  set index [dict get $paths scan_clk slews]
+  set centres {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rob_chan" *] -filter "lib_pin_name == scan_clk"] {
     set arrival [dict get [mean_pin_arrival $pin shift_slow] scan_clk]
     set slew [get_property $pin slew_max]
-    set index [dict get $paths scan_clk slews]
-    lappend lows [expr {$arrival + [table_value $index [dict get $paths scan_clk min] $slew]}]
-    lappend highs [expr {$arrival + [table_value $index [dict get $paths scan_clk max] $slew]}]
+    set first [table_value $index [dict get $paths scan_clk min] $slew]
+    set last [table_value $index [dict get $paths scan_clk max] $slew]
+    dict set centres [get_full_name [get_cells -of_objects $pin]] [expr {$arrival + ($first + $last) / 2.0}]
   }
-  set partitions [expr {([tcl::mathfunc::min {*}$lows] + [tcl::mathfunc::max {*}$highs]) / 2.0}]
-  return [list [register_centre_of_tree $core_mux shift_slow] $partitions]
+  return [list [register_centre_of_tree $core_mux shift_slow] $centres]
 }
-set drop_buffers [lmap channel [lsort -integer [dict keys $drops]] {lindex [dict get $drops $channel] 0}]
-unset_dont_touch $drop_buffers
-for {set round 0} {$round < 24} {incr round} {
-  lassign [scan_clk_centres] top_centre partitions_centre
-  puts [format "scan_clk round %d: partitions' registers centre at %.1f ps, the top's at %.1f ps" \
-    $round $partitions_centre $top_centre]
-  if {$top_centre - $partitions_centre < 15.0} {
+set drop_of {}
+dict for {channel entry} $drops {
+  dict set drop_of u_chan_$channel [lindex $entry 0]
+}
+unset_dont_touch [dict values $drop_of]
+# The trunk reaches the partitions one after another from the west port, so each drop gets its own chain,
+# of SLVT buffers like the trees, so that it keeps step with them from SS to FF.
+for {set round 0} {$round < 40} {incr round} {
+  lassign [scan_clk_centres] top_centre centres
+  set behind [dict filter $centres script {name centre} {expr {$top_centre - $centre >= 15.0}}]
+  puts [format "scan_clk round %d: the top's registers centre at %.1f ps, the partitions' at %s" $round $top_centre \
+    [join [lmap {name centre} $centres {format %.1f $centre}] " "]]
+  if {![dict size $behind]} {
     break
   }
-  foreach drop $drop_buffers {
-    set input [get_pins [get_full_name $drop]/A]
+  dict for {name centre} $behind {
+    set input [get_pins [get_full_name [dict get $drop_of $name]]/A]
     lassign [pin_location $input] x y
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location [list [expr {$x - 1.0}] $y] \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $input -location [list [expr {$x - 1.0}] $y] \
       -buffer_name scan_clk_delay -net_name scan_clk_delay]
     [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
     lappend delay_buffers $buffer
   }
   estimate_parasitics -placement
 }
+set drop_buffers [dict values $drop_of]
 set_dont_touch $drop_buffers
 detailed_placement
 set_dont_touch $delay_buffers
@@ -515,7 +521,9 @@ report_checks -scenes {shift_slow shift_fast} -path_delay min -group_path_count 
 report_clock_tree {core_clk apb_clk} slow
 report_partition_clocks slow
 report_partition_clocks fast
-puts [format "scan_clk at shift_slow: the top's registers centre at %.1f ps, the partitions' at %.1f ps" {*}[scan_clk_centres]]
+lassign [scan_clk_centres] top_centre centres
+puts [format "scan_clk at shift_slow: the top's registers centre at %.1f ps, the partitions' at %s" $top_centre \
+  [join [lmap {name centre} $centres {format %.1f $centre}] " "]]
 report_design_area
 
 # SAVE
