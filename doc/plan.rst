@@ -300,7 +300,8 @@ level above the nearest register leaf. Each ``rclk`` port meets its
 partition's pin directly. ``scan_clk`` runs from the west port on a trunk
 of buffers above the partitions, with a buffer beside each partition's pin
 and a riser to the two muxes; in the shift mode the APB tree is delayed to
-the core tree's depth, and each partition's drop by a chain of buffers
-until the partitions' registers are clocked with the top's (about 250 ps
-without it, runs/r12). Clock wires run on M4 to M7 and the buffers are SLVT
+the core tree's depth, and each partition's drop by a chain of SLVT
+buffers of its own, until that partition's registers are clocked with the
+top's. Without the chains the partitions were about 250 ps early, and the
+trunk reaches them one after another from the west (runs/r12, r13). Clock wires run on M4 to M7 and the buffers are SLVT
 (runs/r08).
