@@ -25,6 +25,72 @@ static drop 0.22%; die 8,680.3 um2 at 64.2% utilization. The gate-level
 runs from every start pass, including the core reset from seed 2 that
 failed in runs/r09. The partition's pending rows are gone.
 
+Top
+---
+
+The whole sign-off run of ``rob_top`` (``signoff run signoff/rob_top.toml
+-j 4``) ran at commit 3689441 on the layout of run T18 (runs/r12), with the
+partition's views and GDS of run C3 and the bench as of that commit. An
+earlier start with ``-j 8`` beside other runs was stopped by the kernel's
+memory limit at about 20 minutes; this one had run 2 hours 40 minutes at
+the stop, and these are its lines then::
+
+    OPEN  size         1 of 2 items passed, 129 s
+    PASS  structure    7 of 7 items passed, 134 s
+    PASS  design       14 of 14 items passed, 136 s
+    PASS  equiv        6 of 6 items passed, 902 s
+    PASS  bench        17 of 17 items passed, 1668 s
+    PASS  rtl          6 of 6 items passed, 2359 s
+    PASS  coverage     3 of 3 items passed, 2394 s
+    PASS  gatesim      24 of 24 items passed, 3059 s
+    PASS  placement    4 of 4 items passed, 3281 s
+    PASS  mutants      2 of 2 items passed, 3619 s
+    PASS  power        4 of 4 items passed, 4664 s
+    FAIL  lvs          7 of 8 items passed, 4870 s
+            fail pending/*: nothing fails under the pending row rob_top:lvs: remove the row
+    PASS  crossings    9 of 9 items passed, 5781 s
+    PASS  grid         7 of 7 items passed, 6306 s
+    OPEN  drc          3 of 4 items passed, 8635 s
+            fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (1021.26, 67.76) in rob_top, (77.58, 67.76) in rob_top
+    OPEN  ir           0 of 2 items passed, 8802 s
+            fail drop/VDD: 5.5151 % (at most 2), 38.6 mV at u_chan_2 (363.48, 35.408)
+            fail drop/VSS: 6.6666 % (at most 2), 46.7 mV at u_half_0.u_queue.u_mem (343.278, 152.304)
+    PASS  macros       11 of 11 items passed, 8802 s
+    FAIL  electrical   7 of 13 items passed, 9307 s
+            fail slew/func/SS: 126 pins over; worst _090000_/B1 6.974 ns (at most 0.32), _091403_/B1 6.906 ns (at most 0.32)
+    FAIL  parasitics   3 of 4 items passed, 9313 s
+            fail pending/*: nothing fails under the pending row rob_top:parasitics: remove the row
+    FAIL  slack        48 of 49 items passed, 9316 s
+            fail pending/*: nothing fails under the pending row rob_top:slack: remove the row
+    PASS  corners      11 of 11 items passed, 9316 s
+
+routing, clocks, sdc, constrained, exceptions, levels and record had not
+reported; the run's verdict was not reached.
+
+* lvs, parasitics and slack pass on their own items. They fail only
+  because the configuration's commit still listed them as pending (the
+  shorts and the open net of runs/r11 are gone); the rows are taken off.
+  The sign-off timing reads, at the worst endpoint of each session: func
+  setup +7.6 ps (SS, ``r_data[297]`` of half 0), +148.2 ps (TT), +190.0 ps
+  (FF); func hold +65.1 ps (SS), +44.3 ps (TT), +27.2 ps (FF); shift hold
+  +23.5 ps (SS) and +15.2 ps (TT).
+* drc: two V4 spacing markers at the north-edge pins ``chk_dword[8]`` of
+  ``u_chan_7`` and ``chk_dword[43]`` of ``u_chan_0``, two of the six pins
+  where the router leaves its markers. The deck ran on 511 of the 2,552
+  windows.
+* ir: 5.5% on VDD inside ``u_chan_2`` and 6.7% on VSS at
+  ``u_half_0.u_queue``, against 2%. The partitions are fed only from the
+  top's M7 straps through their M6 pins, and each SRAM's grid reaches M8
+  through two pairs of M7 straps. Both need more feed (M7 straps over each
+  partition at a finer pitch, more M7 pairs over the SRAMs).
+* electrical: 126 pins over the 320 ps slew limit, worst 6.97 ns. A BUFx2
+  placed by the route stage's setup repair (``rebuffer1644`` at x =
+  1,008 um) drives the reset-group gates of the partitions as far west as
+  x = 14 um. The route stage no longer runs ``repair_design`` (runs/r12),
+  and nothing repaired slew after that repair. The ECO stage or the route
+  stage needs a slew repair that does not string buffers on every long
+  wire.
+
 Own checks on the top of run T18
 --------------------------------
 
