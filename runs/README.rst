@@ -31,6 +31,7 @@ T15     ecbc7fb   rob_top   routed      -6.0        -61.7        +3.0    2      
 T16     ecbc7fb   rob_top   routed      -10.0       -138.3       +15.0   2         7,194   n/r
 T17     5031c88   rob_top   extracted   +1.9        0            +27.5   2         60      91,379
 T18     3689441   rob_top   extracted   +5.1        0            +25.7   2         53      91,713
+T19     a80bc6b   rob_top   extracted   +2.5        0            +25.2   1         51      91,962
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -45,7 +46,8 @@ on the RTL of commit ecbc7fb with the layout scripts that commit 5031c88
 holds, less the changes that runs/r12 gives for each; T15 and T16 give slack
 on global routes, T17 and T18 after the ECO and the finish stage's
 extraction, with their area from that stage. T18 is the layout of the top's
-second sign-off run (runs/r13).
+second sign-off run (runs/r13); T19, a trial with a scan_clk delay chain for
+each partition, is what the flow builds from commit a80bc6b on.
 
 Records
 -------
@@ -62,3 +64,5 @@ Records
 * r10_top_route.rst: the top routed to GDS, with violations left
 * r11_top_signoff.rst: the top's first sign-off run
 * r12_top_abstracts.rst: the top routed with its own abstracts, and the ECO
+* r13_signoff3.rst: the partition's passing sign-off run, the top's on T18,
+  the own checks, and trial T19
