@@ -1,5 +1,6 @@
 source flow/common/libs.tcl
 source flow/common/clock_report.tcl
+source flow/common/limits.tcl
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out $build/rob_top
@@ -36,12 +37,14 @@ puts "extracted:"
 set slacks [report_corner_slacks $scenes]
 
 # ECO
-# Only the misses on the extracted layout are repaired. Unchanged cells are locked, so that legalization
+# Only the misses on the extracted layout are repaired, timing and the nets over a slew or load limit. Unchanged cells are locked, so that legalization
 # moves only the new and resized ones, and only their nets are routed again.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene $scenes {lindex [dict get $slacks $scene setup] 0}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $scenes {lindex [dict get $slacks $scene hold] 0}]]
+set over_limits [llength [limit_violator_nets $out/eco_limits.rpt]]
+puts "nets over a slew or load limit, extracted: $over_limits"
 set block [ord::get_db_block]
-if {$worst_setup < 0 || $worst_hold < 0} {
+if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -52,6 +55,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
     repair_timing -setup -setup_margin 3 -skip_pin_swap
   }
   repair_timing -hold -hold_margin 4
+  repair_limit_violators $out/eco_limits.rpt
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
@@ -83,6 +87,7 @@ if {$worst_setup < 0 || $worst_hold < 0} {
   estimate_parasitics -global_routing
   puts "after the ECO, on global-route estimates:"
   report_corner_slacks $scenes
+  puts "nets over a slew or load limit after the ECO, on global-route estimates: [llength [limit_violator_nets $out/eco_limits.rpt]]"
 } else {
   puts "ECO: nothing to repair"
 }

@@ -1,6 +1,7 @@
 source flow/common/libs.tcl
 source flow/common/clock_report.tcl
 source flow/common/ports.tcl
+source flow/common/limits.tcl
 
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set out $build/rob_top
@@ -71,6 +72,11 @@ report_corner_slacks $scenes
 # from -38 to -216 ps. The tree stage has already repaired slew and load on placement estimates.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
+
+# SLEW AND LOAD
+# The setup repair's rebuffering can leave a small buffer on a long net: on run T18 a BUFx2 drove a reset
+# net of 1 mm, 6.97 ns at SS. Only the nets over a limit are repaired (flow/common/limits.tcl).
+repair_limit_violators $out/route_limits.rpt
 
 # Ports that meet logic get a buffer of their own; the clock ports feed their muxes, trees and partitions directly.
 buffer_bare_ports {core_clk apb_clk scan_clk rclk*} BUFx4_ASAP7_75t_SL
