@@ -122,14 +122,14 @@ $(top)/cts.odb: $(call stamp,top_cts)
 	$(call run_layout,flow/rob_top/cts.tcl,$(@D)/cts.log)
 	grep -hE "^(slow|fast|shift_slow|shift_fast) |across levels|round" $(@D)/cts.log
 
-$(call stamp,top_route): $(top)/cts.odb flow/rob_top/route.tcl flow/common/ports.tcl FORCE
+$(call stamp,top_route): $(top)/cts.odb flow/rob_top/route.tcl flow/common/ports.tcl flow/common/limits.tcl FORCE
 	@$(make_stamp)
 $(top)/route.odb: $(call stamp,top_route)
 	$(call run_layout,flow/rob_top/route.tcl,$(@D)/route.log)
-	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers" $(@D)/route.log
+	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers|slew or load" $(@D)/route.log
 
 # The ECO extracts the routed top in a session of its own and repairs what misses on those parasitics.
-$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl FORCE
+$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl flow/common/limits.tcl FORCE
 	@$(make_stamp)
 $(top)/eco.odb: $(call stamp,top_eco)
 	ECO_EXTRACT=1 $(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco_extract.log)
