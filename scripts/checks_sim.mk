@@ -3,7 +3,7 @@ CHECKS = $(BUILD)/checks
 asap7 = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: check-scan-rob_chan check-scan-rob_top check-scan-rob_chan-bad check-scan-rob_top-bad
-.PHONY: check-reset-x check-reset-x-bad check-vt-util check-vt-util-bad force-checks
+.PHONY: check-reset-x check-reset-x-bad check-vt-util check-vt-util-bad check-feed-points check-feed-points-bad force-checks
 force-checks:
 
 # SCAN SHIFT
@@ -130,4 +130,23 @@ check-vt-util-bad:
 		echo "PASS bad case: SLVT share and utilization of the small layout rejected"; \
 	else \
 		echo "FAIL bad case: the small layout was not rejected"; exit 1; \
+	fi
+
+# Feed points: the sign-off configuration's [power] sources are the points that scripts/bump_sources.py
+# derives from the top's floorplan DEF, three on each M9 strap under each bump, and no others.
+FEED_DEF ?= $(BUILD)/rob_top/floorplan.def
+
+check-feed-points: $(FEED_DEF)
+	mkdir -p $(CHECKS)
+	python3 scripts/bump_sources.py --check signoff/rob_top.toml $(FEED_DEF) >$(CHECKS)/feed_points.txt; \
+		status=$$?; cat $(CHECKS)/feed_points.txt; exit $$status
+
+check-feed-points-bad: $(FEED_DEF)
+	mkdir -p $(CHECKS)
+	python3 scripts/bump_sources.py --check tests/cases/feed_points_bad/rob_top_power.toml $(FEED_DEF) \
+		>$(CHECKS)/feed_points_bad.txt; cat $(CHECKS)/feed_points_bad.txt; \
+	if grep -q '^FAIL feed points VDD:' $(CHECKS)/feed_points_bad.txt && grep -q '^FAIL feed points VSS:' $(CHECKS)/feed_points_bad.txt; then \
+		echo "PASS bad case: the feed points of the shorter die rejected"; \
+	else \
+		echo "FAIL bad case: the feed points of the shorter die were not rejected"; exit 1; \
 	fi
