@@ -87,6 +87,9 @@ proc port_names {patterns} {
 }
 set_io_pin_constraint -pin_names [port_names {tag_* wr_* chk_* cfg_* sts_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {core_rst_n scan_* test_mode}] -region left:*
+# Pins of 0.5 um: the partition's router meets them below the edge band that route.tcl keeps clear, and
+# the top's router meets them from above within it.
+set_pin_length -hor_length 0.5 -ver_length 0.5
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
 # TAPS

@@ -30,6 +30,51 @@ set scenes {slow fast shift_slow shift_fast}
 # M1 carries the cell pins, so signal wires start on M2, and clocks keep to M4 and up. The reserved M6 tracks,
 # rails and straps are obstructions that the router counts itself; a quarter of each layer is kept for detailed routing.
 set_routing_layers -signal M2-M6 -clock M4-M6
+
+# EDGE BAND
+# Along the north edge, where the top's router reaches the pins on M5 from above, the partition keeps
+# M4 to M6 clear for 0.3 um but for the pins themselves and 100 nm beside them, so that no pad or jog of
+# its own stands beside a pin at the edge (run T18: markers at six pins where such shapes stood).
+proc keep_edge_band {band gap} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set top [$die yMax]
+  set low [expr {$top - round($band * $dbu)}]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] == $top && [[$box getTechLayer] getName] eq "M5"} {
+          lappend windows [list [expr {[$box xMin] - round($gap * $dbu)}] [expr {[$box xMax] + round($gap * $dbu)}]]
+        }
+      }
+    }
+  }
+  set windows [lsort -integer -index 0 $windows]
+  set obstructions {}
+  foreach name {M4 M6} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] [$die xMin] $low [$die xMax] $top]
+  }
+  set x [$die xMin]
+  foreach window $windows {
+    lassign $window x1 x2
+    if {$x1 > $x} {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M5] $x $low $x1 $top]
+    }
+    set x [expr {max($x, $x2)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer M5] $x $low [$die xMax] $top]
+  }
+  puts "edge band: [llength $windows] north pins, [llength $obstructions] obstructions"
+  return $obstructions
+  if {[llength $windows] == 0} {
+    error "no M5 pin on the north edge"
+  }
+}
+set edge_band [keep_edge_band 0.3 0.1]
 set_global_routing_layer_adjustment M2-M6 0.25
 
 # The router accepts overflow against the adjusted capacity while raw tracks are free and only reports it,
@@ -92,6 +137,12 @@ puts "antenna violations: [check_antennas]"
 set started [clock seconds]
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $started}] s"
+
+# The edge band's obstructions served the router alone; the layout keeps none, and the check below sees
+# only the metal.
+foreach obstruction $edge_band {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # CHECKS
 drt::check_drc -output_file $out/route_check_drc.rpt
