@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The top's supply feed points, on the M9 straps under each bump, from the top's floorplan DEF.
+"""The top's supply feed points, on each M9 strap under each bump, from the top's floorplan DEF.
 
     bump_sources.py FLOORPLAN.def [WIDTH HEIGHT]      print them as TOML for the sign-off configuration
     bump_sources.py --check CONFIG.toml FLOORPLAN.def  compare them with the configuration's [power] sources
@@ -36,17 +36,19 @@ def read_def(def_path):
             if match and net:
                 width, x1, y1, x2, y2 = (float(value) / units for value in match.groups())
                 if x1 == x2:
-                    found[net].append((x1, min(y1, y2), max(y1, y2)))
+                    found[net].append((x1, width, min(y1, y2), max(y1, y2)))
     return found, die
 
 def feed_points(found, die_width, die_height):
     result = {}
     for net, (x0, y0) in ORIGINS.items():
         points = []
-        for x, low, high in sorted(found[net]):
-            if abs((x - x0) / PITCH - round((x - x0) / PITCH)) > 1e-6:
+        for x, width, low, high in sorted(found[net]):
+            # A strap is under a bump when it lies wholly within the pad of a bump column of its rail.
+            column = x0 + PITCH * round((x - x0) / PITCH)
+            if abs(x - column) + width / 2 > PAD / 2 + 1e-6:
                 continue
-            if x - PAD / 2 < 0 or x + PAD / 2 > die_width:
+            if column - PAD / 2 < 0 or column + PAD / 2 > die_width:
                 continue
             y = y0
             while y + PAD / 2 <= die_height:

@@ -87,100 +87,190 @@ to = ["u_chan_*.cfg_offset"]
 reason = "each lane's beat offset, static while the lane carries bursts, which enters the lane through the partition's own synchronizer"
 
 # POWER
-# Feed points on the M9 straps under the bumps (50 um pitch on each rail, 16 um pads), three along each
-# strap under its pad; written by scripts/bump_sources.py from the top's floorplan DEF.
+# Feed points on the M9 straps under the bumps (50 um pitch on each rail, 16 um pads, two straps under each),
+# three along each strap under its pad; written by scripts/bump_sources.py from the top's floorplan DEF.
 [power]
 sources.VDD = [
-  ["M9", 50.0, 44.00], ["M9", 50.0, 50.00], ["M9", 50.0, 56.00], ["M9", 50.0, 94.00], ["M9", 50.0, 100.00], ["M9", 50.0, 106.00],
-  ["M9", 50.0, 144.00], ["M9", 50.0, 150.00], ["M9", 50.0, 156.00], ["M9", 50.0, 194.00], ["M9", 50.0, 200.00], ["M9", 50.0, 206.00],
-  ["M9", 100.0, 44.00], ["M9", 100.0, 50.00], ["M9", 100.0, 56.00], ["M9", 100.0, 94.00], ["M9", 100.0, 100.00], ["M9", 100.0, 106.00],
-  ["M9", 100.0, 144.00], ["M9", 100.0, 150.00], ["M9", 100.0, 156.00], ["M9", 100.0, 194.00], ["M9", 100.0, 200.00], ["M9", 100.0, 206.00],
-  ["M9", 150.0, 44.00], ["M9", 150.0, 50.00], ["M9", 150.0, 56.00], ["M9", 150.0, 94.00], ["M9", 150.0, 100.00], ["M9", 150.0, 106.00],
-  ["M9", 150.0, 144.00], ["M9", 150.0, 150.00], ["M9", 150.0, 156.00], ["M9", 150.0, 194.00], ["M9", 150.0, 200.00], ["M9", 150.0, 206.00],
-  ["M9", 200.0, 44.00], ["M9", 200.0, 50.00], ["M9", 200.0, 56.00], ["M9", 200.0, 94.00], ["M9", 200.0, 100.00], ["M9", 200.0, 106.00],
-  ["M9", 200.0, 144.00], ["M9", 200.0, 150.00], ["M9", 200.0, 156.00], ["M9", 200.0, 194.00], ["M9", 200.0, 200.00], ["M9", 200.0, 206.00],
-  ["M9", 250.0, 44.00], ["M9", 250.0, 50.00], ["M9", 250.0, 56.00], ["M9", 250.0, 94.00], ["M9", 250.0, 100.00], ["M9", 250.0, 106.00],
-  ["M9", 250.0, 144.00], ["M9", 250.0, 150.00], ["M9", 250.0, 156.00], ["M9", 250.0, 194.00], ["M9", 250.0, 200.00], ["M9", 250.0, 206.00],
-  ["M9", 300.0, 44.00], ["M9", 300.0, 50.00], ["M9", 300.0, 56.00], ["M9", 300.0, 94.00], ["M9", 300.0, 100.00], ["M9", 300.0, 106.00],
-  ["M9", 300.0, 144.00], ["M9", 300.0, 150.00], ["M9", 300.0, 156.00], ["M9", 300.0, 194.00], ["M9", 300.0, 200.00], ["M9", 300.0, 206.00],
-  ["M9", 350.0, 44.00], ["M9", 350.0, 50.00], ["M9", 350.0, 56.00], ["M9", 350.0, 94.00], ["M9", 350.0, 100.00], ["M9", 350.0, 106.00],
-  ["M9", 350.0, 144.00], ["M9", 350.0, 150.00], ["M9", 350.0, 156.00], ["M9", 350.0, 194.00], ["M9", 350.0, 200.00], ["M9", 350.0, 206.00],
-  ["M9", 400.0, 44.00], ["M9", 400.0, 50.00], ["M9", 400.0, 56.00], ["M9", 400.0, 94.00], ["M9", 400.0, 100.00], ["M9", 400.0, 106.00],
-  ["M9", 400.0, 144.00], ["M9", 400.0, 150.00], ["M9", 400.0, 156.00], ["M9", 400.0, 194.00], ["M9", 400.0, 200.00], ["M9", 400.0, 206.00],
-  ["M9", 450.0, 44.00], ["M9", 450.0, 50.00], ["M9", 450.0, 56.00], ["M9", 450.0, 94.00], ["M9", 450.0, 100.00], ["M9", 450.0, 106.00],
-  ["M9", 450.0, 144.00], ["M9", 450.0, 150.00], ["M9", 450.0, 156.00], ["M9", 450.0, 194.00], ["M9", 450.0, 200.00], ["M9", 450.0, 206.00],
-  ["M9", 500.0, 44.00], ["M9", 500.0, 50.00], ["M9", 500.0, 56.00], ["M9", 500.0, 94.00], ["M9", 500.0, 100.00], ["M9", 500.0, 106.00],
-  ["M9", 500.0, 144.00], ["M9", 500.0, 150.00], ["M9", 500.0, 156.00], ["M9", 500.0, 194.00], ["M9", 500.0, 200.00], ["M9", 500.0, 206.00],
-  ["M9", 550.0, 44.00], ["M9", 550.0, 50.00], ["M9", 550.0, 56.00], ["M9", 550.0, 94.00], ["M9", 550.0, 100.00], ["M9", 550.0, 106.00],
-  ["M9", 550.0, 144.00], ["M9", 550.0, 150.00], ["M9", 550.0, 156.00], ["M9", 550.0, 194.00], ["M9", 550.0, 200.00], ["M9", 550.0, 206.00],
-  ["M9", 600.0, 44.00], ["M9", 600.0, 50.00], ["M9", 600.0, 56.00], ["M9", 600.0, 94.00], ["M9", 600.0, 100.00], ["M9", 600.0, 106.00],
-  ["M9", 600.0, 144.00], ["M9", 600.0, 150.00], ["M9", 600.0, 156.00], ["M9", 600.0, 194.00], ["M9", 600.0, 200.00], ["M9", 600.0, 206.00],
-  ["M9", 650.0, 44.00], ["M9", 650.0, 50.00], ["M9", 650.0, 56.00], ["M9", 650.0, 94.00], ["M9", 650.0, 100.00], ["M9", 650.0, 106.00],
-  ["M9", 650.0, 144.00], ["M9", 650.0, 150.00], ["M9", 650.0, 156.00], ["M9", 650.0, 194.00], ["M9", 650.0, 200.00], ["M9", 650.0, 206.00],
-  ["M9", 700.0, 44.00], ["M9", 700.0, 50.00], ["M9", 700.0, 56.00], ["M9", 700.0, 94.00], ["M9", 700.0, 100.00], ["M9", 700.0, 106.00],
-  ["M9", 700.0, 144.00], ["M9", 700.0, 150.00], ["M9", 700.0, 156.00], ["M9", 700.0, 194.00], ["M9", 700.0, 200.00], ["M9", 700.0, 206.00],
-  ["M9", 750.0, 44.00], ["M9", 750.0, 50.00], ["M9", 750.0, 56.00], ["M9", 750.0, 94.00], ["M9", 750.0, 100.00], ["M9", 750.0, 106.00],
-  ["M9", 750.0, 144.00], ["M9", 750.0, 150.00], ["M9", 750.0, 156.00], ["M9", 750.0, 194.00], ["M9", 750.0, 200.00], ["M9", 750.0, 206.00],
-  ["M9", 800.0, 44.00], ["M9", 800.0, 50.00], ["M9", 800.0, 56.00], ["M9", 800.0, 94.00], ["M9", 800.0, 100.00], ["M9", 800.0, 106.00],
-  ["M9", 800.0, 144.00], ["M9", 800.0, 150.00], ["M9", 800.0, 156.00], ["M9", 800.0, 194.00], ["M9", 800.0, 200.00], ["M9", 800.0, 206.00],
-  ["M9", 850.0, 44.00], ["M9", 850.0, 50.00], ["M9", 850.0, 56.00], ["M9", 850.0, 94.00], ["M9", 850.0, 100.00], ["M9", 850.0, 106.00],
-  ["M9", 850.0, 144.00], ["M9", 850.0, 150.00], ["M9", 850.0, 156.00], ["M9", 850.0, 194.00], ["M9", 850.0, 200.00], ["M9", 850.0, 206.00],
-  ["M9", 900.0, 44.00], ["M9", 900.0, 50.00], ["M9", 900.0, 56.00], ["M9", 900.0, 94.00], ["M9", 900.0, 100.00], ["M9", 900.0, 106.00],
-  ["M9", 900.0, 144.00], ["M9", 900.0, 150.00], ["M9", 900.0, 156.00], ["M9", 900.0, 194.00], ["M9", 900.0, 200.00], ["M9", 900.0, 206.00],
-  ["M9", 950.0, 44.00], ["M9", 950.0, 50.00], ["M9", 950.0, 56.00], ["M9", 950.0, 94.00], ["M9", 950.0, 100.00], ["M9", 950.0, 106.00],
-  ["M9", 950.0, 144.00], ["M9", 950.0, 150.00], ["M9", 950.0, 156.00], ["M9", 950.0, 194.00], ["M9", 950.0, 200.00], ["M9", 950.0, 206.00],
-  ["M9", 1000.0, 44.00], ["M9", 1000.0, 50.00], ["M9", 1000.0, 56.00], ["M9", 1000.0, 94.00], ["M9", 1000.0, 100.00], ["M9", 1000.0, 106.00],
-  ["M9", 1000.0, 144.00], ["M9", 1000.0, 150.00], ["M9", 1000.0, 156.00], ["M9", 1000.0, 194.00], ["M9", 1000.0, 200.00], ["M9", 1000.0, 206.00],
-  ["M9", 1050.0, 44.00], ["M9", 1050.0, 50.00], ["M9", 1050.0, 56.00], ["M9", 1050.0, 94.00], ["M9", 1050.0, 100.00], ["M9", 1050.0, 106.00],
-  ["M9", 1050.0, 144.00], ["M9", 1050.0, 150.00], ["M9", 1050.0, 156.00], ["M9", 1050.0, 194.00], ["M9", 1050.0, 200.00], ["M9", 1050.0, 206.00],
-  ["M9", 1100.0, 44.00], ["M9", 1100.0, 50.00], ["M9", 1100.0, 56.00], ["M9", 1100.0, 94.00], ["M9", 1100.0, 100.00], ["M9", 1100.0, 106.00],
-  ["M9", 1100.0, 144.00], ["M9", 1100.0, 150.00], ["M9", 1100.0, 156.00], ["M9", 1100.0, 194.00], ["M9", 1100.0, 200.00], ["M9", 1100.0, 206.00],
+  ["M9", 46.0, 44.00], ["M9", 46.0, 50.00], ["M9", 46.0, 56.00], ["M9", 46.0, 94.00], ["M9", 46.0, 100.00], ["M9", 46.0, 106.00],
+  ["M9", 46.0, 144.00], ["M9", 46.0, 150.00], ["M9", 46.0, 156.00], ["M9", 46.0, 194.00], ["M9", 46.0, 200.00], ["M9", 46.0, 206.00],
+  ["M9", 54.0, 44.00], ["M9", 54.0, 50.00], ["M9", 54.0, 56.00], ["M9", 54.0, 94.00], ["M9", 54.0, 100.00], ["M9", 54.0, 106.00],
+  ["M9", 54.0, 144.00], ["M9", 54.0, 150.00], ["M9", 54.0, 156.00], ["M9", 54.0, 194.00], ["M9", 54.0, 200.00], ["M9", 54.0, 206.00],
+  ["M9", 96.0, 44.00], ["M9", 96.0, 50.00], ["M9", 96.0, 56.00], ["M9", 96.0, 94.00], ["M9", 96.0, 100.00], ["M9", 96.0, 106.00],
+  ["M9", 96.0, 144.00], ["M9", 96.0, 150.00], ["M9", 96.0, 156.00], ["M9", 96.0, 194.00], ["M9", 96.0, 200.00], ["M9", 96.0, 206.00],
+  ["M9", 104.0, 44.00], ["M9", 104.0, 50.00], ["M9", 104.0, 56.00], ["M9", 104.0, 94.00], ["M9", 104.0, 100.00], ["M9", 104.0, 106.00],
+  ["M9", 104.0, 144.00], ["M9", 104.0, 150.00], ["M9", 104.0, 156.00], ["M9", 104.0, 194.00], ["M9", 104.0, 200.00], ["M9", 104.0, 206.00],
+  ["M9", 146.0, 44.00], ["M9", 146.0, 50.00], ["M9", 146.0, 56.00], ["M9", 146.0, 94.00], ["M9", 146.0, 100.00], ["M9", 146.0, 106.00],
+  ["M9", 146.0, 144.00], ["M9", 146.0, 150.00], ["M9", 146.0, 156.00], ["M9", 146.0, 194.00], ["M9", 146.0, 200.00], ["M9", 146.0, 206.00],
+  ["M9", 154.0, 44.00], ["M9", 154.0, 50.00], ["M9", 154.0, 56.00], ["M9", 154.0, 94.00], ["M9", 154.0, 100.00], ["M9", 154.0, 106.00],
+  ["M9", 154.0, 144.00], ["M9", 154.0, 150.00], ["M9", 154.0, 156.00], ["M9", 154.0, 194.00], ["M9", 154.0, 200.00], ["M9", 154.0, 206.00],
+  ["M9", 196.0, 44.00], ["M9", 196.0, 50.00], ["M9", 196.0, 56.00], ["M9", 196.0, 94.00], ["M9", 196.0, 100.00], ["M9", 196.0, 106.00],
+  ["M9", 196.0, 144.00], ["M9", 196.0, 150.00], ["M9", 196.0, 156.00], ["M9", 196.0, 194.00], ["M9", 196.0, 200.00], ["M9", 196.0, 206.00],
+  ["M9", 204.0, 44.00], ["M9", 204.0, 50.00], ["M9", 204.0, 56.00], ["M9", 204.0, 94.00], ["M9", 204.0, 100.00], ["M9", 204.0, 106.00],
+  ["M9", 204.0, 144.00], ["M9", 204.0, 150.00], ["M9", 204.0, 156.00], ["M9", 204.0, 194.00], ["M9", 204.0, 200.00], ["M9", 204.0, 206.00],
+  ["M9", 246.0, 44.00], ["M9", 246.0, 50.00], ["M9", 246.0, 56.00], ["M9", 246.0, 94.00], ["M9", 246.0, 100.00], ["M9", 246.0, 106.00],
+  ["M9", 246.0, 144.00], ["M9", 246.0, 150.00], ["M9", 246.0, 156.00], ["M9", 246.0, 194.00], ["M9", 246.0, 200.00], ["M9", 246.0, 206.00],
+  ["M9", 254.0, 44.00], ["M9", 254.0, 50.00], ["M9", 254.0, 56.00], ["M9", 254.0, 94.00], ["M9", 254.0, 100.00], ["M9", 254.0, 106.00],
+  ["M9", 254.0, 144.00], ["M9", 254.0, 150.00], ["M9", 254.0, 156.00], ["M9", 254.0, 194.00], ["M9", 254.0, 200.00], ["M9", 254.0, 206.00],
+  ["M9", 296.0, 44.00], ["M9", 296.0, 50.00], ["M9", 296.0, 56.00], ["M9", 296.0, 94.00], ["M9", 296.0, 100.00], ["M9", 296.0, 106.00],
+  ["M9", 296.0, 144.00], ["M9", 296.0, 150.00], ["M9", 296.0, 156.00], ["M9", 296.0, 194.00], ["M9", 296.0, 200.00], ["M9", 296.0, 206.00],
+  ["M9", 304.0, 44.00], ["M9", 304.0, 50.00], ["M9", 304.0, 56.00], ["M9", 304.0, 94.00], ["M9", 304.0, 100.00], ["M9", 304.0, 106.00],
+  ["M9", 304.0, 144.00], ["M9", 304.0, 150.00], ["M9", 304.0, 156.00], ["M9", 304.0, 194.00], ["M9", 304.0, 200.00], ["M9", 304.0, 206.00],
+  ["M9", 346.0, 44.00], ["M9", 346.0, 50.00], ["M9", 346.0, 56.00], ["M9", 346.0, 94.00], ["M9", 346.0, 100.00], ["M9", 346.0, 106.00],
+  ["M9", 346.0, 144.00], ["M9", 346.0, 150.00], ["M9", 346.0, 156.00], ["M9", 346.0, 194.00], ["M9", 346.0, 200.00], ["M9", 346.0, 206.00],
+  ["M9", 354.0, 44.00], ["M9", 354.0, 50.00], ["M9", 354.0, 56.00], ["M9", 354.0, 94.00], ["M9", 354.0, 100.00], ["M9", 354.0, 106.00],
+  ["M9", 354.0, 144.00], ["M9", 354.0, 150.00], ["M9", 354.0, 156.00], ["M9", 354.0, 194.00], ["M9", 354.0, 200.00], ["M9", 354.0, 206.00],
+  ["M9", 396.0, 44.00], ["M9", 396.0, 50.00], ["M9", 396.0, 56.00], ["M9", 396.0, 94.00], ["M9", 396.0, 100.00], ["M9", 396.0, 106.00],
+  ["M9", 396.0, 144.00], ["M9", 396.0, 150.00], ["M9", 396.0, 156.00], ["M9", 396.0, 194.00], ["M9", 396.0, 200.00], ["M9", 396.0, 206.00],
+  ["M9", 404.0, 44.00], ["M9", 404.0, 50.00], ["M9", 404.0, 56.00], ["M9", 404.0, 94.00], ["M9", 404.0, 100.00], ["M9", 404.0, 106.00],
+  ["M9", 404.0, 144.00], ["M9", 404.0, 150.00], ["M9", 404.0, 156.00], ["M9", 404.0, 194.00], ["M9", 404.0, 200.00], ["M9", 404.0, 206.00],
+  ["M9", 446.0, 44.00], ["M9", 446.0, 50.00], ["M9", 446.0, 56.00], ["M9", 446.0, 94.00], ["M9", 446.0, 100.00], ["M9", 446.0, 106.00],
+  ["M9", 446.0, 144.00], ["M9", 446.0, 150.00], ["M9", 446.0, 156.00], ["M9", 446.0, 194.00], ["M9", 446.0, 200.00], ["M9", 446.0, 206.00],
+  ["M9", 454.0, 44.00], ["M9", 454.0, 50.00], ["M9", 454.0, 56.00], ["M9", 454.0, 94.00], ["M9", 454.0, 100.00], ["M9", 454.0, 106.00],
+  ["M9", 454.0, 144.00], ["M9", 454.0, 150.00], ["M9", 454.0, 156.00], ["M9", 454.0, 194.00], ["M9", 454.0, 200.00], ["M9", 454.0, 206.00],
+  ["M9", 496.0, 44.00], ["M9", 496.0, 50.00], ["M9", 496.0, 56.00], ["M9", 496.0, 94.00], ["M9", 496.0, 100.00], ["M9", 496.0, 106.00],
+  ["M9", 496.0, 144.00], ["M9", 496.0, 150.00], ["M9", 496.0, 156.00], ["M9", 496.0, 194.00], ["M9", 496.0, 200.00], ["M9", 496.0, 206.00],
+  ["M9", 504.0, 44.00], ["M9", 504.0, 50.00], ["M9", 504.0, 56.00], ["M9", 504.0, 94.00], ["M9", 504.0, 100.00], ["M9", 504.0, 106.00],
+  ["M9", 504.0, 144.00], ["M9", 504.0, 150.00], ["M9", 504.0, 156.00], ["M9", 504.0, 194.00], ["M9", 504.0, 200.00], ["M9", 504.0, 206.00],
+  ["M9", 546.0, 44.00], ["M9", 546.0, 50.00], ["M9", 546.0, 56.00], ["M9", 546.0, 94.00], ["M9", 546.0, 100.00], ["M9", 546.0, 106.00],
+  ["M9", 546.0, 144.00], ["M9", 546.0, 150.00], ["M9", 546.0, 156.00], ["M9", 546.0, 194.00], ["M9", 546.0, 200.00], ["M9", 546.0, 206.00],
+  ["M9", 554.0, 44.00], ["M9", 554.0, 50.00], ["M9", 554.0, 56.00], ["M9", 554.0, 94.00], ["M9", 554.0, 100.00], ["M9", 554.0, 106.00],
+  ["M9", 554.0, 144.00], ["M9", 554.0, 150.00], ["M9", 554.0, 156.00], ["M9", 554.0, 194.00], ["M9", 554.0, 200.00], ["M9", 554.0, 206.00],
+  ["M9", 596.0, 44.00], ["M9", 596.0, 50.00], ["M9", 596.0, 56.00], ["M9", 596.0, 94.00], ["M9", 596.0, 100.00], ["M9", 596.0, 106.00],
+  ["M9", 596.0, 144.00], ["M9", 596.0, 150.00], ["M9", 596.0, 156.00], ["M9", 596.0, 194.00], ["M9", 596.0, 200.00], ["M9", 596.0, 206.00],
+  ["M9", 604.0, 44.00], ["M9", 604.0, 50.00], ["M9", 604.0, 56.00], ["M9", 604.0, 94.00], ["M9", 604.0, 100.00], ["M9", 604.0, 106.00],
+  ["M9", 604.0, 144.00], ["M9", 604.0, 150.00], ["M9", 604.0, 156.00], ["M9", 604.0, 194.00], ["M9", 604.0, 200.00], ["M9", 604.0, 206.00],
+  ["M9", 646.0, 44.00], ["M9", 646.0, 50.00], ["M9", 646.0, 56.00], ["M9", 646.0, 94.00], ["M9", 646.0, 100.00], ["M9", 646.0, 106.00],
+  ["M9", 646.0, 144.00], ["M9", 646.0, 150.00], ["M9", 646.0, 156.00], ["M9", 646.0, 194.00], ["M9", 646.0, 200.00], ["M9", 646.0, 206.00],
+  ["M9", 654.0, 44.00], ["M9", 654.0, 50.00], ["M9", 654.0, 56.00], ["M9", 654.0, 94.00], ["M9", 654.0, 100.00], ["M9", 654.0, 106.00],
+  ["M9", 654.0, 144.00], ["M9", 654.0, 150.00], ["M9", 654.0, 156.00], ["M9", 654.0, 194.00], ["M9", 654.0, 200.00], ["M9", 654.0, 206.00],
+  ["M9", 696.0, 44.00], ["M9", 696.0, 50.00], ["M9", 696.0, 56.00], ["M9", 696.0, 94.00], ["M9", 696.0, 100.00], ["M9", 696.0, 106.00],
+  ["M9", 696.0, 144.00], ["M9", 696.0, 150.00], ["M9", 696.0, 156.00], ["M9", 696.0, 194.00], ["M9", 696.0, 200.00], ["M9", 696.0, 206.00],
+  ["M9", 704.0, 44.00], ["M9", 704.0, 50.00], ["M9", 704.0, 56.00], ["M9", 704.0, 94.00], ["M9", 704.0, 100.00], ["M9", 704.0, 106.00],
+  ["M9", 704.0, 144.00], ["M9", 704.0, 150.00], ["M9", 704.0, 156.00], ["M9", 704.0, 194.00], ["M9", 704.0, 200.00], ["M9", 704.0, 206.00],
+  ["M9", 746.0, 44.00], ["M9", 746.0, 50.00], ["M9", 746.0, 56.00], ["M9", 746.0, 94.00], ["M9", 746.0, 100.00], ["M9", 746.0, 106.00],
+  ["M9", 746.0, 144.00], ["M9", 746.0, 150.00], ["M9", 746.0, 156.00], ["M9", 746.0, 194.00], ["M9", 746.0, 200.00], ["M9", 746.0, 206.00],
+  ["M9", 754.0, 44.00], ["M9", 754.0, 50.00], ["M9", 754.0, 56.00], ["M9", 754.0, 94.00], ["M9", 754.0, 100.00], ["M9", 754.0, 106.00],
+  ["M9", 754.0, 144.00], ["M9", 754.0, 150.00], ["M9", 754.0, 156.00], ["M9", 754.0, 194.00], ["M9", 754.0, 200.00], ["M9", 754.0, 206.00],
+  ["M9", 796.0, 44.00], ["M9", 796.0, 50.00], ["M9", 796.0, 56.00], ["M9", 796.0, 94.00], ["M9", 796.0, 100.00], ["M9", 796.0, 106.00],
+  ["M9", 796.0, 144.00], ["M9", 796.0, 150.00], ["M9", 796.0, 156.00], ["M9", 796.0, 194.00], ["M9", 796.0, 200.00], ["M9", 796.0, 206.00],
+  ["M9", 804.0, 44.00], ["M9", 804.0, 50.00], ["M9", 804.0, 56.00], ["M9", 804.0, 94.00], ["M9", 804.0, 100.00], ["M9", 804.0, 106.00],
+  ["M9", 804.0, 144.00], ["M9", 804.0, 150.00], ["M9", 804.0, 156.00], ["M9", 804.0, 194.00], ["M9", 804.0, 200.00], ["M9", 804.0, 206.00],
+  ["M9", 846.0, 44.00], ["M9", 846.0, 50.00], ["M9", 846.0, 56.00], ["M9", 846.0, 94.00], ["M9", 846.0, 100.00], ["M9", 846.0, 106.00],
+  ["M9", 846.0, 144.00], ["M9", 846.0, 150.00], ["M9", 846.0, 156.00], ["M9", 846.0, 194.00], ["M9", 846.0, 200.00], ["M9", 846.0, 206.00],
+  ["M9", 854.0, 44.00], ["M9", 854.0, 50.00], ["M9", 854.0, 56.00], ["M9", 854.0, 94.00], ["M9", 854.0, 100.00], ["M9", 854.0, 106.00],
+  ["M9", 854.0, 144.00], ["M9", 854.0, 150.00], ["M9", 854.0, 156.00], ["M9", 854.0, 194.00], ["M9", 854.0, 200.00], ["M9", 854.0, 206.00],
+  ["M9", 896.0, 44.00], ["M9", 896.0, 50.00], ["M9", 896.0, 56.00], ["M9", 896.0, 94.00], ["M9", 896.0, 100.00], ["M9", 896.0, 106.00],
+  ["M9", 896.0, 144.00], ["M9", 896.0, 150.00], ["M9", 896.0, 156.00], ["M9", 896.0, 194.00], ["M9", 896.0, 200.00], ["M9", 896.0, 206.00],
+  ["M9", 904.0, 44.00], ["M9", 904.0, 50.00], ["M9", 904.0, 56.00], ["M9", 904.0, 94.00], ["M9", 904.0, 100.00], ["M9", 904.0, 106.00],
+  ["M9", 904.0, 144.00], ["M9", 904.0, 150.00], ["M9", 904.0, 156.00], ["M9", 904.0, 194.00], ["M9", 904.0, 200.00], ["M9", 904.0, 206.00],
+  ["M9", 946.0, 44.00], ["M9", 946.0, 50.00], ["M9", 946.0, 56.00], ["M9", 946.0, 94.00], ["M9", 946.0, 100.00], ["M9", 946.0, 106.00],
+  ["M9", 946.0, 144.00], ["M9", 946.0, 150.00], ["M9", 946.0, 156.00], ["M9", 946.0, 194.00], ["M9", 946.0, 200.00], ["M9", 946.0, 206.00],
+  ["M9", 954.0, 44.00], ["M9", 954.0, 50.00], ["M9", 954.0, 56.00], ["M9", 954.0, 94.00], ["M9", 954.0, 100.00], ["M9", 954.0, 106.00],
+  ["M9", 954.0, 144.00], ["M9", 954.0, 150.00], ["M9", 954.0, 156.00], ["M9", 954.0, 194.00], ["M9", 954.0, 200.00], ["M9", 954.0, 206.00],
+  ["M9", 996.0, 44.00], ["M9", 996.0, 50.00], ["M9", 996.0, 56.00], ["M9", 996.0, 94.00], ["M9", 996.0, 100.00], ["M9", 996.0, 106.00],
+  ["M9", 996.0, 144.00], ["M9", 996.0, 150.00], ["M9", 996.0, 156.00], ["M9", 996.0, 194.00], ["M9", 996.0, 200.00], ["M9", 996.0, 206.00],
+  ["M9", 1004.0, 44.00], ["M9", 1004.0, 50.00], ["M9", 1004.0, 56.00], ["M9", 1004.0, 94.00], ["M9", 1004.0, 100.00], ["M9", 1004.0, 106.00],
+  ["M9", 1004.0, 144.00], ["M9", 1004.0, 150.00], ["M9", 1004.0, 156.00], ["M9", 1004.0, 194.00], ["M9", 1004.0, 200.00], ["M9", 1004.0, 206.00],
+  ["M9", 1046.0, 44.00], ["M9", 1046.0, 50.00], ["M9", 1046.0, 56.00], ["M9", 1046.0, 94.00], ["M9", 1046.0, 100.00], ["M9", 1046.0, 106.00],
+  ["M9", 1046.0, 144.00], ["M9", 1046.0, 150.00], ["M9", 1046.0, 156.00], ["M9", 1046.0, 194.00], ["M9", 1046.0, 200.00], ["M9", 1046.0, 206.00],
+  ["M9", 1054.0, 44.00], ["M9", 1054.0, 50.00], ["M9", 1054.0, 56.00], ["M9", 1054.0, 94.00], ["M9", 1054.0, 100.00], ["M9", 1054.0, 106.00],
+  ["M9", 1054.0, 144.00], ["M9", 1054.0, 150.00], ["M9", 1054.0, 156.00], ["M9", 1054.0, 194.00], ["M9", 1054.0, 200.00], ["M9", 1054.0, 206.00],
+  ["M9", 1096.0, 44.00], ["M9", 1096.0, 50.00], ["M9", 1096.0, 56.00], ["M9", 1096.0, 94.00], ["M9", 1096.0, 100.00], ["M9", 1096.0, 106.00],
+  ["M9", 1096.0, 144.00], ["M9", 1096.0, 150.00], ["M9", 1096.0, 156.00], ["M9", 1096.0, 194.00], ["M9", 1096.0, 200.00], ["M9", 1096.0, 206.00],
+  ["M9", 1104.0, 44.00], ["M9", 1104.0, 50.00], ["M9", 1104.0, 56.00], ["M9", 1104.0, 94.00], ["M9", 1104.0, 100.00], ["M9", 1104.0, 106.00],
+  ["M9", 1104.0, 144.00], ["M9", 1104.0, 150.00], ["M9", 1104.0, 156.00], ["M9", 1104.0, 194.00], ["M9", 1104.0, 200.00], ["M9", 1104.0, 206.00],
 ]
 sources.VSS = [
-  ["M9", 25.0, 19.00], ["M9", 25.0, 25.00], ["M9", 25.0, 31.00], ["M9", 25.0, 69.00], ["M9", 25.0, 75.00], ["M9", 25.0, 81.00],
-  ["M9", 25.0, 119.00], ["M9", 25.0, 125.00], ["M9", 25.0, 131.00], ["M9", 25.0, 169.00], ["M9", 25.0, 175.00], ["M9", 25.0, 181.00],
-  ["M9", 75.0, 19.00], ["M9", 75.0, 25.00], ["M9", 75.0, 31.00], ["M9", 75.0, 69.00], ["M9", 75.0, 75.00], ["M9", 75.0, 81.00],
-  ["M9", 75.0, 119.00], ["M9", 75.0, 125.00], ["M9", 75.0, 131.00], ["M9", 75.0, 169.00], ["M9", 75.0, 175.00], ["M9", 75.0, 181.00],
-  ["M9", 125.0, 19.00], ["M9", 125.0, 25.00], ["M9", 125.0, 31.00], ["M9", 125.0, 69.00], ["M9", 125.0, 75.00], ["M9", 125.0, 81.00],
-  ["M9", 125.0, 119.00], ["M9", 125.0, 125.00], ["M9", 125.0, 131.00], ["M9", 125.0, 169.00], ["M9", 125.0, 175.00], ["M9", 125.0, 181.00],
-  ["M9", 175.0, 19.00], ["M9", 175.0, 25.00], ["M9", 175.0, 31.00], ["M9", 175.0, 69.00], ["M9", 175.0, 75.00], ["M9", 175.0, 81.00],
-  ["M9", 175.0, 119.00], ["M9", 175.0, 125.00], ["M9", 175.0, 131.00], ["M9", 175.0, 169.00], ["M9", 175.0, 175.00], ["M9", 175.0, 181.00],
-  ["M9", 225.0, 19.00], ["M9", 225.0, 25.00], ["M9", 225.0, 31.00], ["M9", 225.0, 69.00], ["M9", 225.0, 75.00], ["M9", 225.0, 81.00],
-  ["M9", 225.0, 119.00], ["M9", 225.0, 125.00], ["M9", 225.0, 131.00], ["M9", 225.0, 169.00], ["M9", 225.0, 175.00], ["M9", 225.0, 181.00],
-  ["M9", 275.0, 19.00], ["M9", 275.0, 25.00], ["M9", 275.0, 31.00], ["M9", 275.0, 69.00], ["M9", 275.0, 75.00], ["M9", 275.0, 81.00],
-  ["M9", 275.0, 119.00], ["M9", 275.0, 125.00], ["M9", 275.0, 131.00], ["M9", 275.0, 169.00], ["M9", 275.0, 175.00], ["M9", 275.0, 181.00],
-  ["M9", 325.0, 19.00], ["M9", 325.0, 25.00], ["M9", 325.0, 31.00], ["M9", 325.0, 69.00], ["M9", 325.0, 75.00], ["M9", 325.0, 81.00],
-  ["M9", 325.0, 119.00], ["M9", 325.0, 125.00], ["M9", 325.0, 131.00], ["M9", 325.0, 169.00], ["M9", 325.0, 175.00], ["M9", 325.0, 181.00],
-  ["M9", 375.0, 19.00], ["M9", 375.0, 25.00], ["M9", 375.0, 31.00], ["M9", 375.0, 69.00], ["M9", 375.0, 75.00], ["M9", 375.0, 81.00],
-  ["M9", 375.0, 119.00], ["M9", 375.0, 125.00], ["M9", 375.0, 131.00], ["M9", 375.0, 169.00], ["M9", 375.0, 175.00], ["M9", 375.0, 181.00],
-  ["M9", 425.0, 19.00], ["M9", 425.0, 25.00], ["M9", 425.0, 31.00], ["M9", 425.0, 69.00], ["M9", 425.0, 75.00], ["M9", 425.0, 81.00],
-  ["M9", 425.0, 119.00], ["M9", 425.0, 125.00], ["M9", 425.0, 131.00], ["M9", 425.0, 169.00], ["M9", 425.0, 175.00], ["M9", 425.0, 181.00],
-  ["M9", 475.0, 19.00], ["M9", 475.0, 25.00], ["M9", 475.0, 31.00], ["M9", 475.0, 69.00], ["M9", 475.0, 75.00], ["M9", 475.0, 81.00],
-  ["M9", 475.0, 119.00], ["M9", 475.0, 125.00], ["M9", 475.0, 131.00], ["M9", 475.0, 169.00], ["M9", 475.0, 175.00], ["M9", 475.0, 181.00],
-  ["M9", 525.0, 19.00], ["M9", 525.0, 25.00], ["M9", 525.0, 31.00], ["M9", 525.0, 69.00], ["M9", 525.0, 75.00], ["M9", 525.0, 81.00],
-  ["M9", 525.0, 119.00], ["M9", 525.0, 125.00], ["M9", 525.0, 131.00], ["M9", 525.0, 169.00], ["M9", 525.0, 175.00], ["M9", 525.0, 181.00],
-  ["M9", 575.0, 19.00], ["M9", 575.0, 25.00], ["M9", 575.0, 31.00], ["M9", 575.0, 69.00], ["M9", 575.0, 75.00], ["M9", 575.0, 81.00],
-  ["M9", 575.0, 119.00], ["M9", 575.0, 125.00], ["M9", 575.0, 131.00], ["M9", 575.0, 169.00], ["M9", 575.0, 175.00], ["M9", 575.0, 181.00],
-  ["M9", 625.0, 19.00], ["M9", 625.0, 25.00], ["M9", 625.0, 31.00], ["M9", 625.0, 69.00], ["M9", 625.0, 75.00], ["M9", 625.0, 81.00],
-  ["M9", 625.0, 119.00], ["M9", 625.0, 125.00], ["M9", 625.0, 131.00], ["M9", 625.0, 169.00], ["M9", 625.0, 175.00], ["M9", 625.0, 181.00],
-  ["M9", 675.0, 19.00], ["M9", 675.0, 25.00], ["M9", 675.0, 31.00], ["M9", 675.0, 69.00], ["M9", 675.0, 75.00], ["M9", 675.0, 81.00],
-  ["M9", 675.0, 119.00], ["M9", 675.0, 125.00], ["M9", 675.0, 131.00], ["M9", 675.0, 169.00], ["M9", 675.0, 175.00], ["M9", 675.0, 181.00],
-  ["M9", 725.0, 19.00], ["M9", 725.0, 25.00], ["M9", 725.0, 31.00], ["M9", 725.0, 69.00], ["M9", 725.0, 75.00], ["M9", 725.0, 81.00],
-  ["M9", 725.0, 119.00], ["M9", 725.0, 125.00], ["M9", 725.0, 131.00], ["M9", 725.0, 169.00], ["M9", 725.0, 175.00], ["M9", 725.0, 181.00],
-  ["M9", 775.0, 19.00], ["M9", 775.0, 25.00], ["M9", 775.0, 31.00], ["M9", 775.0, 69.00], ["M9", 775.0, 75.00], ["M9", 775.0, 81.00],
-  ["M9", 775.0, 119.00], ["M9", 775.0, 125.00], ["M9", 775.0, 131.00], ["M9", 775.0, 169.00], ["M9", 775.0, 175.00], ["M9", 775.0, 181.00],
-  ["M9", 825.0, 19.00], ["M9", 825.0, 25.00], ["M9", 825.0, 31.00], ["M9", 825.0, 69.00], ["M9", 825.0, 75.00], ["M9", 825.0, 81.00],
-  ["M9", 825.0, 119.00], ["M9", 825.0, 125.00], ["M9", 825.0, 131.00], ["M9", 825.0, 169.00], ["M9", 825.0, 175.00], ["M9", 825.0, 181.00],
-  ["M9", 875.0, 19.00], ["M9", 875.0, 25.00], ["M9", 875.0, 31.00], ["M9", 875.0, 69.00], ["M9", 875.0, 75.00], ["M9", 875.0, 81.00],
-  ["M9", 875.0, 119.00], ["M9", 875.0, 125.00], ["M9", 875.0, 131.00], ["M9", 875.0, 169.00], ["M9", 875.0, 175.00], ["M9", 875.0, 181.00],
-  ["M9", 925.0, 19.00], ["M9", 925.0, 25.00], ["M9", 925.0, 31.00], ["M9", 925.0, 69.00], ["M9", 925.0, 75.00], ["M9", 925.0, 81.00],
-  ["M9", 925.0, 119.00], ["M9", 925.0, 125.00], ["M9", 925.0, 131.00], ["M9", 925.0, 169.00], ["M9", 925.0, 175.00], ["M9", 925.0, 181.00],
-  ["M9", 975.0, 19.00], ["M9", 975.0, 25.00], ["M9", 975.0, 31.00], ["M9", 975.0, 69.00], ["M9", 975.0, 75.00], ["M9", 975.0, 81.00],
-  ["M9", 975.0, 119.00], ["M9", 975.0, 125.00], ["M9", 975.0, 131.00], ["M9", 975.0, 169.00], ["M9", 975.0, 175.00], ["M9", 975.0, 181.00],
-  ["M9", 1025.0, 19.00], ["M9", 1025.0, 25.00], ["M9", 1025.0, 31.00], ["M9", 1025.0, 69.00], ["M9", 1025.0, 75.00], ["M9", 1025.0, 81.00],
-  ["M9", 1025.0, 119.00], ["M9", 1025.0, 125.00], ["M9", 1025.0, 131.00], ["M9", 1025.0, 169.00], ["M9", 1025.0, 175.00], ["M9", 1025.0, 181.00],
-  ["M9", 1075.0, 19.00], ["M9", 1075.0, 25.00], ["M9", 1075.0, 31.00], ["M9", 1075.0, 69.00], ["M9", 1075.0, 75.00], ["M9", 1075.0, 81.00],
-  ["M9", 1075.0, 119.00], ["M9", 1075.0, 125.00], ["M9", 1075.0, 131.00], ["M9", 1075.0, 169.00], ["M9", 1075.0, 175.00], ["M9", 1075.0, 181.00],
-  ["M9", 1125.0, 19.00], ["M9", 1125.0, 25.00], ["M9", 1125.0, 31.00], ["M9", 1125.0, 69.00], ["M9", 1125.0, 75.00], ["M9", 1125.0, 81.00],
-  ["M9", 1125.0, 119.00], ["M9", 1125.0, 125.00], ["M9", 1125.0, 131.00], ["M9", 1125.0, 169.00], ["M9", 1125.0, 175.00], ["M9", 1125.0, 181.00],
+  ["M9", 21.0, 19.00], ["M9", 21.0, 25.00], ["M9", 21.0, 31.00], ["M9", 21.0, 69.00], ["M9", 21.0, 75.00], ["M9", 21.0, 81.00],
+  ["M9", 21.0, 119.00], ["M9", 21.0, 125.00], ["M9", 21.0, 131.00], ["M9", 21.0, 169.00], ["M9", 21.0, 175.00], ["M9", 21.0, 181.00],
+  ["M9", 29.0, 19.00], ["M9", 29.0, 25.00], ["M9", 29.0, 31.00], ["M9", 29.0, 69.00], ["M9", 29.0, 75.00], ["M9", 29.0, 81.00],
+  ["M9", 29.0, 119.00], ["M9", 29.0, 125.00], ["M9", 29.0, 131.00], ["M9", 29.0, 169.00], ["M9", 29.0, 175.00], ["M9", 29.0, 181.00],
+  ["M9", 71.0, 19.00], ["M9", 71.0, 25.00], ["M9", 71.0, 31.00], ["M9", 71.0, 69.00], ["M9", 71.0, 75.00], ["M9", 71.0, 81.00],
+  ["M9", 71.0, 119.00], ["M9", 71.0, 125.00], ["M9", 71.0, 131.00], ["M9", 71.0, 169.00], ["M9", 71.0, 175.00], ["M9", 71.0, 181.00],
+  ["M9", 79.0, 19.00], ["M9", 79.0, 25.00], ["M9", 79.0, 31.00], ["M9", 79.0, 69.00], ["M9", 79.0, 75.00], ["M9", 79.0, 81.00],
+  ["M9", 79.0, 119.00], ["M9", 79.0, 125.00], ["M9", 79.0, 131.00], ["M9", 79.0, 169.00], ["M9", 79.0, 175.00], ["M9", 79.0, 181.00],
+  ["M9", 121.0, 19.00], ["M9", 121.0, 25.00], ["M9", 121.0, 31.00], ["M9", 121.0, 69.00], ["M9", 121.0, 75.00], ["M9", 121.0, 81.00],
+  ["M9", 121.0, 119.00], ["M9", 121.0, 125.00], ["M9", 121.0, 131.00], ["M9", 121.0, 169.00], ["M9", 121.0, 175.00], ["M9", 121.0, 181.00],
+  ["M9", 129.0, 19.00], ["M9", 129.0, 25.00], ["M9", 129.0, 31.00], ["M9", 129.0, 69.00], ["M9", 129.0, 75.00], ["M9", 129.0, 81.00],
+  ["M9", 129.0, 119.00], ["M9", 129.0, 125.00], ["M9", 129.0, 131.00], ["M9", 129.0, 169.00], ["M9", 129.0, 175.00], ["M9", 129.0, 181.00],
+  ["M9", 171.0, 19.00], ["M9", 171.0, 25.00], ["M9", 171.0, 31.00], ["M9", 171.0, 69.00], ["M9", 171.0, 75.00], ["M9", 171.0, 81.00],
+  ["M9", 171.0, 119.00], ["M9", 171.0, 125.00], ["M9", 171.0, 131.00], ["M9", 171.0, 169.00], ["M9", 171.0, 175.00], ["M9", 171.0, 181.00],
+  ["M9", 179.0, 19.00], ["M9", 179.0, 25.00], ["M9", 179.0, 31.00], ["M9", 179.0, 69.00], ["M9", 179.0, 75.00], ["M9", 179.0, 81.00],
+  ["M9", 179.0, 119.00], ["M9", 179.0, 125.00], ["M9", 179.0, 131.00], ["M9", 179.0, 169.00], ["M9", 179.0, 175.00], ["M9", 179.0, 181.00],
+  ["M9", 221.0, 19.00], ["M9", 221.0, 25.00], ["M9", 221.0, 31.00], ["M9", 221.0, 69.00], ["M9", 221.0, 75.00], ["M9", 221.0, 81.00],
+  ["M9", 221.0, 119.00], ["M9", 221.0, 125.00], ["M9", 221.0, 131.00], ["M9", 221.0, 169.00], ["M9", 221.0, 175.00], ["M9", 221.0, 181.00],
+  ["M9", 229.0, 19.00], ["M9", 229.0, 25.00], ["M9", 229.0, 31.00], ["M9", 229.0, 69.00], ["M9", 229.0, 75.00], ["M9", 229.0, 81.00],
+  ["M9", 229.0, 119.00], ["M9", 229.0, 125.00], ["M9", 229.0, 131.00], ["M9", 229.0, 169.00], ["M9", 229.0, 175.00], ["M9", 229.0, 181.00],
+  ["M9", 271.0, 19.00], ["M9", 271.0, 25.00], ["M9", 271.0, 31.00], ["M9", 271.0, 69.00], ["M9", 271.0, 75.00], ["M9", 271.0, 81.00],
+  ["M9", 271.0, 119.00], ["M9", 271.0, 125.00], ["M9", 271.0, 131.00], ["M9", 271.0, 169.00], ["M9", 271.0, 175.00], ["M9", 271.0, 181.00],
+  ["M9", 279.0, 19.00], ["M9", 279.0, 25.00], ["M9", 279.0, 31.00], ["M9", 279.0, 69.00], ["M9", 279.0, 75.00], ["M9", 279.0, 81.00],
+  ["M9", 279.0, 119.00], ["M9", 279.0, 125.00], ["M9", 279.0, 131.00], ["M9", 279.0, 169.00], ["M9", 279.0, 175.00], ["M9", 279.0, 181.00],
+  ["M9", 321.0, 19.00], ["M9", 321.0, 25.00], ["M9", 321.0, 31.00], ["M9", 321.0, 69.00], ["M9", 321.0, 75.00], ["M9", 321.0, 81.00],
+  ["M9", 321.0, 119.00], ["M9", 321.0, 125.00], ["M9", 321.0, 131.00], ["M9", 321.0, 169.00], ["M9", 321.0, 175.00], ["M9", 321.0, 181.00],
+  ["M9", 329.0, 19.00], ["M9", 329.0, 25.00], ["M9", 329.0, 31.00], ["M9", 329.0, 69.00], ["M9", 329.0, 75.00], ["M9", 329.0, 81.00],
+  ["M9", 329.0, 119.00], ["M9", 329.0, 125.00], ["M9", 329.0, 131.00], ["M9", 329.0, 169.00], ["M9", 329.0, 175.00], ["M9", 329.0, 181.00],
+  ["M9", 371.0, 19.00], ["M9", 371.0, 25.00], ["M9", 371.0, 31.00], ["M9", 371.0, 69.00], ["M9", 371.0, 75.00], ["M9", 371.0, 81.00],
+  ["M9", 371.0, 119.00], ["M9", 371.0, 125.00], ["M9", 371.0, 131.00], ["M9", 371.0, 169.00], ["M9", 371.0, 175.00], ["M9", 371.0, 181.00],
+  ["M9", 379.0, 19.00], ["M9", 379.0, 25.00], ["M9", 379.0, 31.00], ["M9", 379.0, 69.00], ["M9", 379.0, 75.00], ["M9", 379.0, 81.00],
+  ["M9", 379.0, 119.00], ["M9", 379.0, 125.00], ["M9", 379.0, 131.00], ["M9", 379.0, 169.00], ["M9", 379.0, 175.00], ["M9", 379.0, 181.00],
+  ["M9", 421.0, 19.00], ["M9", 421.0, 25.00], ["M9", 421.0, 31.00], ["M9", 421.0, 69.00], ["M9", 421.0, 75.00], ["M9", 421.0, 81.00],
+  ["M9", 421.0, 119.00], ["M9", 421.0, 125.00], ["M9", 421.0, 131.00], ["M9", 421.0, 169.00], ["M9", 421.0, 175.00], ["M9", 421.0, 181.00],
+  ["M9", 429.0, 19.00], ["M9", 429.0, 25.00], ["M9", 429.0, 31.00], ["M9", 429.0, 69.00], ["M9", 429.0, 75.00], ["M9", 429.0, 81.00],
+  ["M9", 429.0, 119.00], ["M9", 429.0, 125.00], ["M9", 429.0, 131.00], ["M9", 429.0, 169.00], ["M9", 429.0, 175.00], ["M9", 429.0, 181.00],
+  ["M9", 471.0, 19.00], ["M9", 471.0, 25.00], ["M9", 471.0, 31.00], ["M9", 471.0, 69.00], ["M9", 471.0, 75.00], ["M9", 471.0, 81.00],
+  ["M9", 471.0, 119.00], ["M9", 471.0, 125.00], ["M9", 471.0, 131.00], ["M9", 471.0, 169.00], ["M9", 471.0, 175.00], ["M9", 471.0, 181.00],
+  ["M9", 479.0, 19.00], ["M9", 479.0, 25.00], ["M9", 479.0, 31.00], ["M9", 479.0, 69.00], ["M9", 479.0, 75.00], ["M9", 479.0, 81.00],
+  ["M9", 479.0, 119.00], ["M9", 479.0, 125.00], ["M9", 479.0, 131.00], ["M9", 479.0, 169.00], ["M9", 479.0, 175.00], ["M9", 479.0, 181.00],
+  ["M9", 521.0, 19.00], ["M9", 521.0, 25.00], ["M9", 521.0, 31.00], ["M9", 521.0, 69.00], ["M9", 521.0, 75.00], ["M9", 521.0, 81.00],
+  ["M9", 521.0, 119.00], ["M9", 521.0, 125.00], ["M9", 521.0, 131.00], ["M9", 521.0, 169.00], ["M9", 521.0, 175.00], ["M9", 521.0, 181.00],
+  ["M9", 529.0, 19.00], ["M9", 529.0, 25.00], ["M9", 529.0, 31.00], ["M9", 529.0, 69.00], ["M9", 529.0, 75.00], ["M9", 529.0, 81.00],
+  ["M9", 529.0, 119.00], ["M9", 529.0, 125.00], ["M9", 529.0, 131.00], ["M9", 529.0, 169.00], ["M9", 529.0, 175.00], ["M9", 529.0, 181.00],
+  ["M9", 571.0, 19.00], ["M9", 571.0, 25.00], ["M9", 571.0, 31.00], ["M9", 571.0, 69.00], ["M9", 571.0, 75.00], ["M9", 571.0, 81.00],
+  ["M9", 571.0, 119.00], ["M9", 571.0, 125.00], ["M9", 571.0, 131.00], ["M9", 571.0, 169.00], ["M9", 571.0, 175.00], ["M9", 571.0, 181.00],
+  ["M9", 579.0, 19.00], ["M9", 579.0, 25.00], ["M9", 579.0, 31.00], ["M9", 579.0, 69.00], ["M9", 579.0, 75.00], ["M9", 579.0, 81.00],
+  ["M9", 579.0, 119.00], ["M9", 579.0, 125.00], ["M9", 579.0, 131.00], ["M9", 579.0, 169.00], ["M9", 579.0, 175.00], ["M9", 579.0, 181.00],
+  ["M9", 621.0, 19.00], ["M9", 621.0, 25.00], ["M9", 621.0, 31.00], ["M9", 621.0, 69.00], ["M9", 621.0, 75.00], ["M9", 621.0, 81.00],
+  ["M9", 621.0, 119.00], ["M9", 621.0, 125.00], ["M9", 621.0, 131.00], ["M9", 621.0, 169.00], ["M9", 621.0, 175.00], ["M9", 621.0, 181.00],
+  ["M9", 629.0, 19.00], ["M9", 629.0, 25.00], ["M9", 629.0, 31.00], ["M9", 629.0, 69.00], ["M9", 629.0, 75.00], ["M9", 629.0, 81.00],
+  ["M9", 629.0, 119.00], ["M9", 629.0, 125.00], ["M9", 629.0, 131.00], ["M9", 629.0, 169.00], ["M9", 629.0, 175.00], ["M9", 629.0, 181.00],
+  ["M9", 671.0, 19.00], ["M9", 671.0, 25.00], ["M9", 671.0, 31.00], ["M9", 671.0, 69.00], ["M9", 671.0, 75.00], ["M9", 671.0, 81.00],
+  ["M9", 671.0, 119.00], ["M9", 671.0, 125.00], ["M9", 671.0, 131.00], ["M9", 671.0, 169.00], ["M9", 671.0, 175.00], ["M9", 671.0, 181.00],
+  ["M9", 679.0, 19.00], ["M9", 679.0, 25.00], ["M9", 679.0, 31.00], ["M9", 679.0, 69.00], ["M9", 679.0, 75.00], ["M9", 679.0, 81.00],
+  ["M9", 679.0, 119.00], ["M9", 679.0, 125.00], ["M9", 679.0, 131.00], ["M9", 679.0, 169.00], ["M9", 679.0, 175.00], ["M9", 679.0, 181.00],
+  ["M9", 721.0, 19.00], ["M9", 721.0, 25.00], ["M9", 721.0, 31.00], ["M9", 721.0, 69.00], ["M9", 721.0, 75.00], ["M9", 721.0, 81.00],
+  ["M9", 721.0, 119.00], ["M9", 721.0, 125.00], ["M9", 721.0, 131.00], ["M9", 721.0, 169.00], ["M9", 721.0, 175.00], ["M9", 721.0, 181.00],
+  ["M9", 729.0, 19.00], ["M9", 729.0, 25.00], ["M9", 729.0, 31.00], ["M9", 729.0, 69.00], ["M9", 729.0, 75.00], ["M9", 729.0, 81.00],
+  ["M9", 729.0, 119.00], ["M9", 729.0, 125.00], ["M9", 729.0, 131.00], ["M9", 729.0, 169.00], ["M9", 729.0, 175.00], ["M9", 729.0, 181.00],
+  ["M9", 771.0, 19.00], ["M9", 771.0, 25.00], ["M9", 771.0, 31.00], ["M9", 771.0, 69.00], ["M9", 771.0, 75.00], ["M9", 771.0, 81.00],
+  ["M9", 771.0, 119.00], ["M9", 771.0, 125.00], ["M9", 771.0, 131.00], ["M9", 771.0, 169.00], ["M9", 771.0, 175.00], ["M9", 771.0, 181.00],
+  ["M9", 779.0, 19.00], ["M9", 779.0, 25.00], ["M9", 779.0, 31.00], ["M9", 779.0, 69.00], ["M9", 779.0, 75.00], ["M9", 779.0, 81.00],
+  ["M9", 779.0, 119.00], ["M9", 779.0, 125.00], ["M9", 779.0, 131.00], ["M9", 779.0, 169.00], ["M9", 779.0, 175.00], ["M9", 779.0, 181.00],
+  ["M9", 821.0, 19.00], ["M9", 821.0, 25.00], ["M9", 821.0, 31.00], ["M9", 821.0, 69.00], ["M9", 821.0, 75.00], ["M9", 821.0, 81.00],
+  ["M9", 821.0, 119.00], ["M9", 821.0, 125.00], ["M9", 821.0, 131.00], ["M9", 821.0, 169.00], ["M9", 821.0, 175.00], ["M9", 821.0, 181.00],
+  ["M9", 829.0, 19.00], ["M9", 829.0, 25.00], ["M9", 829.0, 31.00], ["M9", 829.0, 69.00], ["M9", 829.0, 75.00], ["M9", 829.0, 81.00],
+  ["M9", 829.0, 119.00], ["M9", 829.0, 125.00], ["M9", 829.0, 131.00], ["M9", 829.0, 169.00], ["M9", 829.0, 175.00], ["M9", 829.0, 181.00],
+  ["M9", 871.0, 19.00], ["M9", 871.0, 25.00], ["M9", 871.0, 31.00], ["M9", 871.0, 69.00], ["M9", 871.0, 75.00], ["M9", 871.0, 81.00],
+  ["M9", 871.0, 119.00], ["M9", 871.0, 125.00], ["M9", 871.0, 131.00], ["M9", 871.0, 169.00], ["M9", 871.0, 175.00], ["M9", 871.0, 181.00],
+  ["M9", 879.0, 19.00], ["M9", 879.0, 25.00], ["M9", 879.0, 31.00], ["M9", 879.0, 69.00], ["M9", 879.0, 75.00], ["M9", 879.0, 81.00],
+  ["M9", 879.0, 119.00], ["M9", 879.0, 125.00], ["M9", 879.0, 131.00], ["M9", 879.0, 169.00], ["M9", 879.0, 175.00], ["M9", 879.0, 181.00],
+  ["M9", 921.0, 19.00], ["M9", 921.0, 25.00], ["M9", 921.0, 31.00], ["M9", 921.0, 69.00], ["M9", 921.0, 75.00], ["M9", 921.0, 81.00],
+  ["M9", 921.0, 119.00], ["M9", 921.0, 125.00], ["M9", 921.0, 131.00], ["M9", 921.0, 169.00], ["M9", 921.0, 175.00], ["M9", 921.0, 181.00],
+  ["M9", 929.0, 19.00], ["M9", 929.0, 25.00], ["M9", 929.0, 31.00], ["M9", 929.0, 69.00], ["M9", 929.0, 75.00], ["M9", 929.0, 81.00],
+  ["M9", 929.0, 119.00], ["M9", 929.0, 125.00], ["M9", 929.0, 131.00], ["M9", 929.0, 169.00], ["M9", 929.0, 175.00], ["M9", 929.0, 181.00],
+  ["M9", 971.0, 19.00], ["M9", 971.0, 25.00], ["M9", 971.0, 31.00], ["M9", 971.0, 69.00], ["M9", 971.0, 75.00], ["M9", 971.0, 81.00],
+  ["M9", 971.0, 119.00], ["M9", 971.0, 125.00], ["M9", 971.0, 131.00], ["M9", 971.0, 169.00], ["M9", 971.0, 175.00], ["M9", 971.0, 181.00],
+  ["M9", 979.0, 19.00], ["M9", 979.0, 25.00], ["M9", 979.0, 31.00], ["M9", 979.0, 69.00], ["M9", 979.0, 75.00], ["M9", 979.0, 81.00],
+  ["M9", 979.0, 119.00], ["M9", 979.0, 125.00], ["M9", 979.0, 131.00], ["M9", 979.0, 169.00], ["M9", 979.0, 175.00], ["M9", 979.0, 181.00],
+  ["M9", 1021.0, 19.00], ["M9", 1021.0, 25.00], ["M9", 1021.0, 31.00], ["M9", 1021.0, 69.00], ["M9", 1021.0, 75.00], ["M9", 1021.0, 81.00],
+  ["M9", 1021.0, 119.00], ["M9", 1021.0, 125.00], ["M9", 1021.0, 131.00], ["M9", 1021.0, 169.00], ["M9", 1021.0, 175.00], ["M9", 1021.0, 181.00],
+  ["M9", 1029.0, 19.00], ["M9", 1029.0, 25.00], ["M9", 1029.0, 31.00], ["M9", 1029.0, 69.00], ["M9", 1029.0, 75.00], ["M9", 1029.0, 81.00],
+  ["M9", 1029.0, 119.00], ["M9", 1029.0, 125.00], ["M9", 1029.0, 131.00], ["M9", 1029.0, 169.00], ["M9", 1029.0, 175.00], ["M9", 1029.0, 181.00],
+  ["M9", 1071.0, 19.00], ["M9", 1071.0, 25.00], ["M9", 1071.0, 31.00], ["M9", 1071.0, 69.00], ["M9", 1071.0, 75.00], ["M9", 1071.0, 81.00],
+  ["M9", 1071.0, 119.00], ["M9", 1071.0, 125.00], ["M9", 1071.0, 131.00], ["M9", 1071.0, 169.00], ["M9", 1071.0, 175.00], ["M9", 1071.0, 181.00],
+  ["M9", 1079.0, 19.00], ["M9", 1079.0, 25.00], ["M9", 1079.0, 31.00], ["M9", 1079.0, 69.00], ["M9", 1079.0, 75.00], ["M9", 1079.0, 81.00],
+  ["M9", 1079.0, 119.00], ["M9", 1079.0, 125.00], ["M9", 1079.0, 131.00], ["M9", 1079.0, 169.00], ["M9", 1079.0, 175.00], ["M9", 1079.0, 181.00],
+  ["M9", 1121.0, 19.00], ["M9", 1121.0, 25.00], ["M9", 1121.0, 31.00], ["M9", 1121.0, 69.00], ["M9", 1121.0, 75.00], ["M9", 1121.0, 81.00],
+  ["M9", 1121.0, 119.00], ["M9", 1121.0, 125.00], ["M9", 1121.0, 131.00], ["M9", 1121.0, 169.00], ["M9", 1121.0, 175.00], ["M9", 1121.0, 181.00],
+  ["M9", 1129.0, 19.00], ["M9", 1129.0, 25.00], ["M9", 1129.0, 31.00], ["M9", 1129.0, 69.00], ["M9", 1129.0, 75.00], ["M9", 1129.0, 81.00],
+  ["M9", 1129.0, 119.00], ["M9", 1129.0, 125.00], ["M9", 1129.0, 131.00], ["M9", 1129.0, 169.00], ["M9", 1129.0, 175.00], ["M9", 1129.0, 181.00],
 ]

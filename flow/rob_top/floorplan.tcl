@@ -177,7 +177,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $sram_halo -halo_width_y [expr {$sram_halo + 0.54}] -row_min_width 14
 
 # POWER GRID
-# M9 straps run under the 50 um bump columns, VSS 25 um east of VDD.
+# Two M9 straps of each rail run under each 16 um bump pad, 4 um either side of the 50 um bump column, VSS
+# 25 um east of VDD (a third between them, asked for in a trial, was not drawn). M8, which no signal uses, has
+# a pair every 10 um at the layer's widest 2 um.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -188,10 +190,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 runs to the die's edges: cut back to the partitions' lowest M6 strap, a stripe's end met the via there
-# in an L. M8's straps of 1.6 um need 1 um between them where they run side by side.
+# in an L. M8's straps need 1 um between them where they run side by side.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {25.0 - $margin}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
+foreach shift {-4.0 4.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset [expr {25.0 + $shift - $margin}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
