@@ -288,6 +288,22 @@ technology asks beside a wide wire, and the router left a marker at 130 of
 each macro's 210 pins (runs/r12). Both abstracts are written by scripts from
 the partition's routed database and the kit's file at build time.
 
+The top's grid runs M1 to M9 and is fed at a 50 um bump grid: VDD bumps at
+multiples of 50 um, VSS bumps half a pitch off in both directions, each a
+16 um pad over its M9 strap, on all four bump rows of each rail that the
+211 um die holds. The sign-off configuration's feed points, three along each
+M9 strap under each pad, are written by ``scripts/bump_sources.py`` from the
+floorplan, and ``make check-feed-points`` compares them with it; up to
+commit 9ede25e they still stopped at the rows of a die below 160 um, which
+left the rows at y = 175 um (VSS) and 200 um (VDD) unfed.
+
+After the route stage's timing repair only the nets over a slew or load
+limit are buffered, with every other net held (``flow/common/limits.tcl``),
+and the ECO on the extracted layout does the same. A repair of every net
+buffered the long wires and the nets over the partitions as well, 27,772
+buffers on the global routes of run T19, and cost 694 ps of setup
+(runs/r14).
+
 Clock trees
 -----------
 
