@@ -436,6 +436,43 @@ proc partitions_centre {} {
 }
 set delay_buffers [delay_tree [dict get $muxes_of core_clk] core_clk {register_centre core_clk slow} {partitions_centre}]
 
+# The other way round: where the top's registers, with no delay behind the mux, centre later than a partition's
+# (trial T21: 521.7 against 487.3 ps, after the partition's own trees had become 20 ps shorter), that
+# partition's core_clk pin is fed through a chain of buffers, one more a round, until it centres within 10 ps.
+proc core_clk_centres {} {
+  global partition
+  set paths [view_clock_tree_paths $partition/rob_chan_slow.lib]
+  set index [dict get $paths core_clk slews]
+  set centres {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rob_chan" *] -filter "lib_pin_name == core_clk"] {
+    set arrival [dict get [mean_pin_arrival $pin slow] core_clk]
+    set slew [get_property $pin slew_max]
+    set first [table_value $index [dict get $paths core_clk min] $slew]
+    set last [table_value $index [dict get $paths core_clk max] $slew]
+    dict set centres [get_full_name $pin] [expr {$arrival + ($first + $last) / 2.0}]
+  }
+  return $centres
+}
+for {set round 0} {$round < 24} {incr round} {
+  set top_centre [register_centre core_clk slow]
+  set centres [core_clk_centres]
+  set behind [dict filter $centres script {name centre} {expr {$top_centre - $centre >= 10.0}}]
+  puts [format "core_clk round %d: the top's registers centre at %.1f ps, the partitions' at %s" $round $top_centre \
+    [join [lmap {name centre} $centres {format %.1f $centre}] " "]]
+  if {![dict size $behind]} {
+    break
+  }
+  dict for {name centre} $behind {
+    set input [get_pins $name]
+    lassign [pin_location $input] x y
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $input -location [list $x [expr {$y + 1.0}]] \
+      -buffer_name core_clk_pin_delay -net_name core_clk_pin_delay]
+    [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]] setSigType CLOCK
+    lappend delay_buffers $buffer
+  }
+  estimate_parasitics -placement
+}
+
 # SHIFT MODE
 read_second_mode shift $vts $shift_sdc func $macro_views
 set scenes {slow fast shift_slow shift_fast}
