@@ -42,8 +42,15 @@ proc limit_violator_nets {report} {
   return [dict keys $nets]
 }
 
+# The sign-off's extraction reads a little above this flow's: on run T20 it put test_mode at u_chan_7 at
+# 307.5 ps against the partition's 301 ps, where the flow had it under. So the repair works to a limit of
+# 270 ps (in the libraries' unit) on every pin, 10% under the tightest that any pin has, which this session keeps
+# from here on.
+set ::limit_slew_ps 270
+
 # Repairs the nets over a limit; returns how many are still over one.
 proc repair_limit_violators {report} {
+  set_max_transition $::limit_slew_ps [current_design]
   set nets [limit_violator_nets $report]
   puts "nets over a slew or load limit: [llength $nets]"
   if {[llength $nets] == 0} {

@@ -41,6 +41,7 @@ set slacks [report_corner_slacks $scenes]
 # moves only the new and resized ones, and only their nets are routed again.
 set worst_setup [tcl::mathfunc::min {*}[lmap scene $scenes {lindex [dict get $slacks $scene setup] 0}]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene $scenes {lindex [dict get $slacks $scene hold] 0}]]
+set_max_transition $::limit_slew_ps [current_design]
 set over_limits [llength [limit_violator_nets $out/eco_limits.rpt]]
 puts "nets over a slew or load limit, extracted: $over_limits"
 set block [ord::get_db_block]
