@@ -53,7 +53,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -start_incremental
   if {$worst_setup < 0} {
-    repair_timing -setup -setup_margin 3 -skip_pin_swap
+    repair_timing -setup -setup_margin 12 -skip_pin_swap
   }
   repair_timing -hold -hold_margin 4
   repair_limit_violators $out/eco_limits.rpt
