@@ -262,6 +262,10 @@ half, each group in the PHY's byte-lane order with its ``rclk`` pin in the
 middle. The north edge carries ``tag_``, ``wr_``, ``chk_``, ``cfg_``,
 ``sts_`` and ``core_clk``; scan and reset pins are on the west edge. Routing
 is M1 to M6, and every third M6 track is blocked for the top's DFI buses.
+The pins are 0.5 um long, and along the north edge the partition's router
+keeps a 0.3 um band clear on M4 to M6 but for the pins and 100 nm beside
+them, so that the top's router meets each pin from above with no jog or
+pad of the partition's beside it (runs/r14).
 
 ``rob_top`` is 1,152.0 x 211.4 um (243,544 um2): eight partitions of
 131.76 um in one row along the south edge, channel 0 at the west, 9.98 um
@@ -290,19 +294,26 @@ the partition's routed database and the kit's file at build time.
 
 The top's grid runs M1 to M9 and is fed at a 50 um bump grid: VDD bumps at
 multiples of 50 um, VSS bumps half a pitch off in both directions, each a
-16 um pad over its M9 strap, on all four bump rows of each rail that the
-211 um die holds. The sign-off configuration's feed points, three along each
-M9 strap under each pad, are written by ``scripts/bump_sources.py`` from the
-floorplan, and ``make check-feed-points`` compares them with it; up to
-commit 9ede25e they still stopped at the rows of a die below 160 um, which
-left the rows at y = 175 um (VSS) and 200 um (VDD) unfed.
+16 um pad, on all four bump rows of each rail that the 211 um die holds.
+M8, which no signal uses, has a pair of 2 um straps every 10 um, and two
+M9 straps of 2 um stand under each pad, 4 um either side of its centre; the
+partitions are reached on their M6 pins from the M7 straps. The sign-off
+configuration's feed points, three along each M9 strap under each pad, are
+written by ``scripts/bump_sources.py`` from the floorplan, and ``make
+check-feed-points`` compares them with it; up to commit 9ede25e they still
+stopped at the rows of a die below 160 um, which left the rows at y =
+175 um (VSS) and 200 um (VDD) unfed (runs/r14).
 
 After the route stage's timing repair only the nets over a slew or load
 limit are buffered, with every other net held (``flow/common/limits.tcl``),
-and the ECO on the extracted layout does the same. A repair of every net
+and the ECO on the extracted layout does the same; both work to 270 ps on
+every pin, 10% under the partition's tightest limit, since the sign-off
+command's extraction read one pin above the flow's. A repair of every net
 buffered the long wires and the nets over the partitions as well, 27,772
-buffers on the global routes of run T19, and cost 694 ps of setup
-(runs/r14).
+buffers on the global routes of run T19, and cost 694 ps of setup. The ECO's
+setup repair aims 12 ps beyond zero, for the scheduler inputs, whose delay
+flat timing refers to a mean clock arrival that takes in the partitions'
+registers (runs/r14).
 
 Clock trees
 -----------
@@ -319,5 +330,8 @@ and a riser to the two muxes; in the shift mode the APB tree is delayed to
 the core tree's depth, and each partition's drop by a chain of SLVT
 buffers of its own, until that partition's registers are clocked with the
 top's. Without the chains the partitions were about 250 ps early, and the
-trunk reaches them one after another from the west (runs/r12, r13). Clock wires run on M4 to M7 and the buffers are SLVT
+trunk reaches them one after another from the west (runs/r12, r13). In the
+functional mode, where the top's registers centre later than a partition's
+with no delay behind the mux, that partition's ``core_clk`` pin is fed
+through a chain of BUFx2 buffers until it centres within 10 ps (runs/r14). Clock wires run on M4 to M7 and the buffers are SLVT
 (runs/r08).

@@ -32,6 +32,12 @@ T16     ecbc7fb   rob_top   routed      -10.0       -138.3       +15.0   2      
 T17     5031c88   rob_top   extracted   +1.9        0            +27.5   2         60      91,379
 T18     3689441   rob_top   extracted   +5.1        0            +25.7   2         53      91,713
 T19     a80bc6b   rob_top   extracted   +2.5        0            +25.2   1         51      91,962
+T20     197b3db   rob_top   extracted   +0.8        0            +25.1   1         62      n/r
+C4      a3eb10c   rob_chan  extracted   +11.6       0            +12.2   0         0       5,288
+T21     fff589e   rob_top   extracted   +6.5        0            +20.9   3         0       n/r
+T22     aa7f8cb   rob_top   extracted   +4.4        0            +22.4   1         0       n/r
+T23     e913055   rob_top   extracted   +2.3        0            +29.1   1         0       n/r
+T24     e670389   rob_top   extracted   +7.8        0            +29.1   1         0       n/r
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -47,7 +53,11 @@ holds, less the changes that runs/r12 gives for each; T15 and T16 give slack
 on global routes, T17 and T18 after the ECO and the finish stage's
 extraction, with their area from that stage. T18 is the layout of the top's
 second sign-off run (runs/r13); T19, a trial with a scan_clk delay chain for
-each partition, is what the flow builds from commit a80bc6b on.
+each partition, is what the flow builds from commit a80bc6b on. T20 adds the
+slew and load repair and is the layout of the top's third sign-off run; C4
+is the partition with its edge band, T21 to T24 the top on it (runs/r14),
+and T24 is what the flow builds from commit e670389 on. C4's area is the
+sign-off run's cell area; T20 to T24 were not read for area.
 
 Records
 -------
@@ -66,3 +76,6 @@ Records
 * r12_top_abstracts.rst: the top routed with its own abstracts, and the ECO
 * r13_signoff3.rst: the partition's passing sign-off run, the top's on T18,
   the own checks, and trial T19
+* r14_signoff4.rst: the slew repair, the feed points, the top's sign-off run
+  on T20, the partition's edge band and passing run on C4, the top's grid,
+  and trials T21 to T24
