@@ -254,8 +254,9 @@ feed-points     pass    528 VDD and 552 VSS points, as the floorplan gives
 reset-x         pass    18 of 18 outputs known
 latency         pass    0 misses in 12 runs, worst excess -4 cycles
 slot-reuse      pass
-bad cases       pass    the latency case fails on its bad input; the others
-                        were running at this commit
+bad cases       pass    each of the seven checks fails on its bad input; the
+                        flat cases ran twice, since their first run was
+                        stopped by the memory limit beside the sign-off run
 ==============  ======  ======================================================
 
 The flat misses are listed under ``flat`` in signoff/pending. core_clk
@@ -269,7 +270,38 @@ Sign-off run on T24
 
 The whole run of ``rob_top`` (``signoff run signoff/rob_top.toml -j 6
 --record``) started at commit e670389 on T24, with the partition's run of
-C4 beside it for levels, and alone on the machine but for the own checks
-and CI. At this commit it had run 40 minutes: size open (67,298 cells) and
-structure, design, equiv, coverage, bench, rtl, gatesim (24 of 24),
-crossings, grid and mutants passed.
+C4 beside it for levels. At 1 h 35 min, these are its lines::
+
+    OPEN  size         1 of 2 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 109 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  equiv        6 of 6 items passed, 431 s
+    PASS  coverage     3 of 3 items passed, 943 s
+    PASS  bench        17 of 17 items passed, 965 s
+    PASS  rtl          6 of 6 items passed, 969 s
+    PASS  gatesim      24 of 24 items passed, 1626 s
+    PASS  crossings    9 of 9 items passed, 1669 s
+    PASS  grid         7 of 7 items passed, 1926 s
+    PASS  mutants      2 of 2 items passed, 1945 s
+    PASS  lvs          7 of 7 items passed, 3478 s
+    PASS  drc          3 of 3 items passed, 4513 s
+    PASS  macros       11 of 11 items passed, 4986 s
+    PASS  placement    4 of 4 items passed, 5236 s
+    PASS  parasitics   3 of 3 items passed, 5680 s
+    PASS  electrical   13 of 13 items passed, 5680 s
+    FAIL  slack        47 of 48 items passed, 5681 s
+            fail setup/func/SS: -0.001494 ns (at least 0), axi0_rready to u_half_0.u_release.r_data[510]$_DFFE_PP_/D; 4 of 18486 endpoints miss, by 0.005049 ns in all
+    PASS  corners      11 of 11 items passed, 5682 s
+
+* drc now passes: the V4 marker at the partitions' pins is gone with the
+  edge band, on the 511 windows that the deck runs.
+* electrical passes: no pin over its slew limit, with the repair to 270 ps.
+* slack: setup misses by 1.5 ps at SS on four endpoints fed from the R
+  channels' ``rready`` inputs, whose input delay the configuration refers to
+  the mean clock arrival at the registers; the flow's own extracted timing
+  after the ECO read +7.8 ps. This miss was not on the pending list when the
+  run started, so the run's verdict cannot be better than SIGNOFF FAIL; it
+  is on the list now (rob_top:slack).
+* Not yet reported at this commit: power, ir, routing (which on this layout
+  had done four strips in 25 minutes, where on T20 it spent over an hour
+  on a strip), clocks, sdc, constrained, exceptions, levels and record.
