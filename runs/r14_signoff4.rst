@@ -302,6 +302,11 @@ C4 beside it for levels. At 1 h 35 min, these are its lines::
   after the ECO read +7.8 ps. This miss was not on the pending list when the
   run started, so the run's verdict cannot be better than SIGNOFF FAIL; it
   is on the list now (rob_top:slack).
-* Not yet reported at this commit: power, ir, routing (which on this layout
-  had done four strips in 25 minutes, where on T20 it spent over an hour
-  on a strip), clocks, sdc, constrained, exceptions, levels and record.
+* routing had not reported, but its strips' reports show markers that the
+  flow's router did not count: 16, 43 and 14 in the first three strips (x
+  below 360 um), most of them end-of-line keep-out and spacing on M5 at the
+  ends of the partitions' 0.5 um pins (y = 2.00 um on the south edge,
+  67.29 um on the north edge), a few on M2 and M3 in the band. It is on
+  the pending list (rob_top:routing); the fourth strip had run 45 minutes.
+* Not yet reported at this commit: power, ir, routing, clocks, sdc,
+  constrained, exceptions, levels and record.
