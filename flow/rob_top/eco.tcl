@@ -25,14 +25,32 @@ read_asap7_libs $vts {slow fast} $macro_views
 read_db $out/route.odb
 set_mode func
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/rob_top_func.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/rob_top_func.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# PORT MARGIN
+# The scheduler and R-channel inputs are budgeted against the register whose clock arrival lies nearest the
+# mean, which the sign-off run picks on its own extraction: on run T24 it read their paths 9.3 ps worse than
+# this stage did (-1.5 ps against +7.8 ps, runs, record r14). For the repair alone, their latest arrival is
+# put 15 ps later than the SDC's budget; the final reports and the sign-off read the SDC as written.
+set port_margin_ps 15
+set budget [regexp -inline {set_input_delay \{\*\}\$core -max (\d+) \$core_inputs} [read [set file [open $sdc]]]]
+close $file
+if {[llength $budget] != 2} {
+  error "$sdc: no '-max' budget for the core inputs, so the repair's port margin cannot be set"
+}
+set core_inputs [get_ports -filter "direction == input" {sched_* axi*_rready}]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {[lindex $budget 1] + $port_margin_ps}] $core_inputs
+puts "core inputs for the repair: [llength $core_inputs] ports at -max [expr {[lindex $budget 1] + $port_margin_ps}] ps"
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_slow_corner_derates
 read_second_mode shift $vts [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/sdc/rob_top_shift.sdc"}] func $macro_views
 set scenes {slow fast shift_slow shift_fast}
 read_spef $out/route.spef
+puts "worst path from the core inputs, with the repair's port margin:"
+report_checks -from $core_inputs -path_delay max -scenes slow
 puts "extracted:"
 set slacks [report_corner_slacks $scenes]
 
@@ -55,7 +73,8 @@ if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
   if {$worst_setup < 0} {
     repair_timing -setup -setup_margin 12 -skip_pin_swap
   }
-  repair_timing -hold -hold_margin 4
+  # 8 ps: flat timing across the partitions read shift-mode hold 4.6 ps worse than this stage on run T24.
+  repair_timing -hold -hold_margin 8
   repair_limit_violators $out/eco_limits.rpt
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]
