@@ -114,16 +114,18 @@ bad cases       pass    each of the seven checks fails on its bad input
 The shift-mode miss is new. In the SDC the scheduler inputs' delay is
 referred to the register nearest the mean clock arrival. Flat, that mean
 takes in the partitions' 48,000 registers, and the register chosen is a
-partition's (``u_chan_5/u_out.beat_data_q[58]``), whose scan_clk arrives at
-403.8 ps at FF (early), while the top's tag registers take it at 484.3 ps.
-The tree stage balances each partition's scan_clk against the top's
-registers from the partitions' views at SS on the placed layout (within
-15 ps); flat, on the routed layout, the chosen register is about 80 ps
-(FF) and 106 ps (SS) ahead of the top's. On T24 these endpoints passed
-(its shift-mode miss was 0.6 ps at two others); T25 is laid out anew from
-the floorplan on, and which change took these paths below zero was not
-traced. The sign-off's timing refers these inputs to the top's own registers and passes
-(below). The miss is listed under ``flat``.
+partition's (``u_chan_5/u_out.beat_data_q[58]``). At FF its scan_clk
+arrives at 403.8 ps on the early path and 463.2 ps on the late one (the
+flat session's early and late readings of the branch below the trunk that
+it shares with the top's tree), and the hold check sets that early arrival
+against the late 484.3 ps at the top's tag registers. The tree stage
+balances each partition's scan_clk against the top's registers from the
+partitions' views at SS on the placed layout (within 15 ps), not on both
+readings after routing. On T24 these endpoints passed (its shift-mode miss
+was 0.6 ps at two others); T25 is laid out anew from the floorplan on, and
+which change took these paths below zero was not traced. The sign-off's
+timing refers these inputs to the top's own registers and passes (below).
+The miss is listed under ``flat``.
 
 Sign-off timing on T25
 ----------------------
