@@ -127,6 +127,24 @@ which change took these paths below zero was not traced. The sign-off's
 timing refers these inputs to the top's own registers and passes (below).
 The miss is listed under ``flat``.
 
+Static drop: why the flow and the sign-off differ
+-------------------------------------------------
+
+The sign-off's ir check on T24 reads 4.34% on VDD (30.3 mV), worst on M1
+inside ``u_chan_3``; of its 4.75 million M1 nodes, the worst of the top's
+own cells reads 9.8 mV (1.4%) and the worst inside a partition 30.35 mV.
+It counts 0.381 W, with each partition at the 14.19 mW of its own run. The
+flow's analysis in the finish stage counts 0.169 W and reads 1.31% on T25:
+the partition's timing views carry no power (no ``cell_leakage_power`` or
+``internal_power`` in ``rob_chan_slow.lib``), so it gives the partitions no
+current at all, and the drop that the sign-off finds is where the flow's
+analysis cannot see it. The partitions' supply comes from the top's M7
+straps (0.544 um, every 10.8 um) onto the partition's M6 supply pins, which
+are 32 nm straps on single tracks (28 of each net, 2.3 um apart, drawn by
+flow/rob_chan/floorplan.tcl); which part of that path takes the 28 mV was
+not measured. The flow's analysis has first to be given the partitions'
+power before a change of the grid can be judged there.
+
 Sign-off timing on T25
 ----------------------
 
