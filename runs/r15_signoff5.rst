@@ -31,7 +31,7 @@ The routing check's markers at the partitions' pins (runs/r14) were traced
 in the partition's abstract. The open router's checker (``drt::check_drc``)
 was run as a diagnosis outside the flow, on the sign-off run's own database
 of T24, in eight boxes of 80 x 27 um over the fourth strip (x = 359.9 to
-439.8 um), each in 12 to 50 s:
+439.8 um), each in 25 to 38 s:
 
 =============================================  =======
 marker                                          count
