@@ -47,10 +47,24 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_slow_corner_derates
 read_second_mode shift $vts [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/sdc/rob_top_shift.sdc"}] func $macro_views
+
+# SHIFT-MODE HOLD MARGIN ON THE SCHEDULER INPUTS
+# In the shift mode every input's earliest arrival is the register nearest the mean scan_clk arrival, and the
+# tag registers that the scheduler inputs feed take scan_clk late. On T25 the sign-off's timing passed those
+# paths by 1.2 ps and flat timing, whose reference is a partition's register, missed by 10.9 ps (runs, record
+# r15). For the repair alone they arrive 20 ps earlier; their functional setup is reported below.
+set shift_hold_margin_ps 20
+set_mode shift
+set sched_inputs [get_ports -filter "direction == input" {sched_*}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_hold_margin_ps}] $sched_inputs
+set_mode func
+puts "scheduler inputs for the shift-mode hold repair: [llength $sched_inputs] ports at -min -$shift_hold_margin_ps ps"
 set scenes {slow fast shift_slow shift_fast}
 read_spef $out/route.spef
 puts "worst path from the core inputs, with the repair's port margin:"
 report_checks -from $core_inputs -path_delay max -scenes slow
+puts "worst setup path from the scheduler inputs:"
+report_checks -from $sched_inputs -path_delay max -scenes slow
 puts "extracted:"
 set slacks [report_corner_slacks $scenes]
 
