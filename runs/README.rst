@@ -39,6 +39,7 @@ T22     aa7f8cb   rob_top   extracted   +4.4        0            +22.4   1      
 T23     e913055   rob_top   extracted   +2.3        0            +29.1   1         0       n/r
 T24     e670389   rob_top   extracted   +7.8        0            +29.1   1         0       n/r
 T25     aa4a9bd   rob_top   extracted   +12.4       0            +29.6   0         0       n/r
+T26     32e3290   rob_top   extracted   +15.0       0            +31.0   0         0       n/r
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -59,9 +60,10 @@ slew and load repair and is the layout of the top's third sign-off run; C4
 is the partition with its edge band, T21 to T24 the top on it (runs/r14),
 and T24 that of its fourth and fifth sign-off runs. T25 takes the
 partition's abstract with its pins' own wires joined to the pins and the
-ECO's port margin (runs/r15), and is what the flow builds from commit
-aa4a9bd on. C4's area is the sign-off run's cell area; T20 to T25 were not
-read for area.
+ECO's port margin (runs/r15). T26 adds the ECO's shift-mode hold margin
+on the scheduler inputs and is what the flow builds from commit 32e3290 on.
+C4's area is the sign-off run's cell area; T20 to T26 were not read for
+area.
 
 Records
 -------
@@ -84,4 +86,5 @@ Records
   on T20, the partition's edge band and passing run on C4, the top's grid,
   and trials T21 to T24
 * r15_signoff5.rst: the routing check's queue, the partitions' pin ends, the
-  ECO's port margin (T25), and the top's fifth sign-off run, on T24
+  ECO's port margin (T25) and shift-mode hold margin (T26), and the top's
+  fifth sign-off run, on T24

@@ -199,11 +199,62 @@ of C4 beside it for levels. At 3 h 10 min, these are its lines::
     PASS  corners      11 of 11 items passed, 7042 s
     PASS  macros       11 of 11 items passed, 7046 s
 
-20 checks pass; size and slack are open, as listed. Its ir check has
-written the VDD net's report: a static drop of 4.34% (30.3 mV, worst inside
-``u_chan_3`` on M1 at x = 505.2 um, y = 35.4 um), at 0.381 W of total
-power, against 2%; the VSS net's analysis had not started. ir is listed
-(rob_top:ir) with that figure. The routing check had written its first
-three strips (14, 16 and 43 markers, 22 at the partitions' pins); its
-fourth strip and the VSS analysis had waited since 1 h 58 min while the
-shift mode's constraint audit ran, as in the fourth run.
+20 checks pass; size and slack are open, as listed. Later lines::
+
+    OPEN  ir           0 of 2 items passed, 14781 s
+            fail drop/VDD: 4.3354 % (at most 2), 30.3 mV at u_chan_3 (505.176, 35.408) [open: ...]
+            fail drop/VSS: 4.2163 % (at most 2), 29.5 mV at u_chan_3 (505.176, 34.32) [open: ...]
+
+The static drop is 4.34% on VDD and 4.22% on VSS, both worst inside
+``u_chan_3``, at 0.381 W of total power, against 2%; ir is listed
+(rob_top:ir) with these figures. The routing check had written its first
+three strips (14, 16 and 43 markers, 22 at the partitions' pins).
+
+From 1 h 58 min on the run started one job at a time: the shift mode's
+constraint audit (1 h 58 min to 3 h 57 min), then the VSS analysis
+(9 min), then the functional mode's audit (from 4 h 8 min), while the
+routing check's fourth strip, whose script was written at 1 h 59 min,
+waited; at 3 h 57 min and at 4 h 6 min, when the next job started, no
+other heavy process ran on the machine. At that
+pace the audit, twelve strips and the checks after them end after the
+eight hours of a session.
+
+Shift-mode hold margin on the scheduler inputs (run T26)
+--------------------------------------------------------
+
+On T25 the sign-off's hold at FF in the shift mode (+1.2 ps) and flat
+timing's (-10.9 ps) were both worst on the ``sched_tag_slot`` inputs into
+the tag registers, which take scan_clk late. The ECO now repairs hold on
+the scheduler inputs in the shift mode as if they arrived 20 ps before the
+SDC's budget (flow/rob_top/eco.tcl). Their functional setup at SS on the
+extracted layout, with the 15 ps port margin on, was +9.5 ps at the worst
+(``sched_tag_slot[358]``) before the ECO.
+
+T26 (the top from its ECO stage on T25's routed layout): the ECO changed
+8,221 cells; no router marker in the flow's count; setup +15.0 ps at SS
+and hold +31.0 ps at FF after extraction; core_clk 395.8 to 461.0 ps at SS
+in the clocks check (65.2 ps). Flat timing: functional setup +15.5 ps at
+SS; in the shift mode at FF the scheduler inputs pass, and hold misses by
+9.0 ps on 35 endpoints (86 on T25), the worst
+``u_half_0.u_wr_band.band_ecc[38]`` from ``u_chan_0/u_out.ecc_q[38]``: the
+westmost partition's register takes scan_clk at 379.7 ps (early) and the
+top's write band at 499.6 ps (late). The tree stage balances the
+partitions' scan_clk against the top's registers at SS on the placed
+layout (``u_chan_0``, at the trunk's western end, takes 26 delay buffers);
+how much of the gap at FF comes from those chains, the trunk's wires or the
+flat session's derates was not measured. In the shift mode only hold is at
+stake, so balancing at FF in the tree stage is the next change for this.
+The other own checks pass on T26 as on T25.
+
+The sign-off's timing on T26, the same way as on T25 (``--only
+slack,electrical -j 1``, commit 32e3290's pending list)::
+
+    PASS  electrical   13 of 13 items passed, 3040 s
+    PASS  slack        48 of 48 items passed, 3040 s
+    figures: period_ns=0.937 setup_slack_ns=0.02582 hold_slack_ns=0.011198
+
+Setup +25.8 ps (functional, SS) and hold +11.2 ps (shift, FF); by session,
+functional SS +25.8 ps and +80.3 ps, TT +152.8 ps and +51.6 ps, FF
++194.4 ps and +35.6 ps; shift hold +31.6 ps (SS), +19.7 ps (TT) and
++11.2 ps (FF). T26 is what ``make`` builds from commit 32e3290 on; the
+flat miss is listed under ``flat`` with T26's figure.
