@@ -61,8 +61,9 @@ The other markers are the top's own. Most name one net: the checker's
 line-end and spacing rules between shapes of the same net, often where a
 short wire joins two vias (at ``lane_rdata[244]`` on M5 the marker lies on a
 60 nm wire between a V4 and a V5 cut). 36 lie between two nets. The flow's
-router and its own check report none of them (0 on T24 and T25). They stay
-on the pending list (rob_top:routing).
+router and its own check report none of them (0 on T24 and T25), and the
+sign-off's routing check, which runs the die in three tilings and leaves
+out markers at its tiles' edges, keeps none of them in its verdict (below).
 
 Port margin in the ECO (run T25)
 --------------------------------
@@ -175,8 +176,9 @@ The top's fifth sign-off run, on T24
 The whole run of ``rob_top`` (``signoff run signoff/rob_top.toml -j 6
 --record``) started at 02:31 on T24 at commit 1c8986a, whose flow is that
 of commit e670389 and whose pending list is r14's, with the partition's run
-of C4 beside it for levels. At 3 h 10 min, these are its lines::
+of C4 beside it for levels. It ended after 6 h 44 min::
 
+    PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 106 s
     PASS  design       14 of 14 items passed, 107 s
     PASS  structure    7 of 7 items passed, 112 s
@@ -198,26 +200,45 @@ of C4 beside it for levels. At 3 h 10 min, these are its lines::
             fail setup/func/SS: -0.001494 ns (at least 0), axi0_rready to u_half_0.u_release.r_data[510]$_DFFE_PP_/D; 4 of 18486 endpoints miss, by 0.005049 ns in all [open: ...]
     PASS  corners      11 of 11 items passed, 7042 s
     PASS  macros       11 of 11 items passed, 7046 s
-
-20 checks pass; size and slack are open, as listed. Later lines::
-
     OPEN  ir           0 of 2 items passed, 14781 s
             fail drop/VDD: 4.3354 % (at most 2), 30.3 mV at u_chan_3 (505.176, 35.408) [open: ...]
             fail drop/VSS: 4.2163 % (at most 2), 29.5 mV at u_chan_3 (505.176, 34.32) [open: ...]
+    PASS  clocks       13 of 13 items passed, 22212 s
+    PASS  exceptions   3 of 3 items passed, 22212 s
+    PASS  constrained  19 of 19 items passed, 22215 s
+    PASS  sdc          24 of 24 items passed, 22224 s
+    OPEN  routing      4 of 5 items passed, 24262 s
+            fail rules/Lef58EolKeepOut/M5: 80 in .../routing/violations.txt: _015175_ and inst:u_chan_0 at 80.736 2.428 um, _015175_ and inst:u_chan_0 at 80.760 2.428 um, _015543_ and inst:u_chan_1 at 222.432 2.428 um and 77 more [open: ...]
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rob_top (not signed off): 25 passed; open: size, routing, ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
 
-The static drop is 4.34% on VDD and 4.22% on VSS, both worst inside
-``u_chan_3``, at 0.381 W of total power, against 2%; ir is listed
-(rob_top:ir) with these figures. The routing check had written its first
-three strips (14, 16 and 43 markers, 22 at the partitions' pins).
+This is the top's first whole run to reach a verdict: SIGNOFF OPEN, every
+failure on the pending list. Its figures are in runs/signoff.csv (setup
+-1.5 ps, hold +8.2 ps, 381.3 mW, die 243,544 um2, 67,441 cells after
+synthesis).
 
-From 1 h 58 min on the run started one job at a time: the shift mode's
-constraint audit (1 h 58 min to 3 h 57 min), then the VSS analysis
-(9 min), then the functional mode's audit (from 4 h 8 min), while the
-routing check's fourth strip, whose script was written at 1 h 59 min,
-waited; at 3 h 57 min and at 4 h 6 min, when the next job started, no
-other heavy process ran on the machine. At that
-pace the audit, twelve strips and the checks after them end after the
-eight hours of a session.
+* size: the cell count, as listed (rob_top:size).
+* slack: T24's setup miss of 1.5 ps, as listed; T25 and T26 pass (above).
+* ir: 4.34% on VDD and 4.22% on VSS, both inside ``u_chan_3``, at 0.381 W,
+  against 2% (rob_top:ir, now with these figures).
+* routing: 80 markers, every one end-of-line keep-out on M5 at a
+  partition's pin end (16 at y = 2.016 um, 32 at 2.027 um, 16 at 2.428 um
+  on the south edge, 16 at 67.292 um on the north edge; ten in each
+  partition), the class that the abstract of T25 and T26 removes. The
+  one-net markers that the first tiling of the check and the open checker's
+  own grid reported (above) are not in its verdict: after its strips of
+  17 um tiles it ran the die again in tiles of 21 um and 13 um, and kept
+  only these. The routing check has not run on T26.
+* clocks, sdc, constrained, exceptions and levels pass; levels with the
+  partition's passing run of C4 on the same GDS.
+
+Its jobs: the shift mode's constraint audit ran from 1 h 58 min to
+3 h 57 min and the functional mode's from 4 h 8 min to about 6 h 10 min,
+each one OpenROAD process on one thread; the routing check ran its fourth strip between the two audits and
+its other 26 strips (the rest of the 17 um tiling, then the 21 um and
+13 um ones) in 35 minutes after them.
 
 Shift-mode hold margin on the scheduler inputs (run T26)
 --------------------------------------------------------
