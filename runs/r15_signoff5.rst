@@ -4,9 +4,9 @@ The routing check's queue, the partitions' pin ends, the port margin, and run T2
 Where the last top run stood
 ----------------------------
 
-The top's whole run on T24 of runs/r14 (its fourth) was stopped with the
-session that started it, without a verdict; the last file in its folder was
-written 3 h 12 min after the start. The folder shows where it was:
+The top's whole run on T24 of runs/r14 (its fourth) was stopped before
+its verdict, with every other process of the machine; the last file in its
+folder was written 3 h 12 min after the start. The folder shows where it was:
 
 * The fourth strip of the routing check had not run. Its script was written
   at 1 h 36 min and no command line or log followed it, and the same holds
