@@ -26,8 +26,12 @@ modes = ["shift"]
 period_ns = 10.0
 
 [limits]
-ir_drop_pct = 1.0             # this level's share of 3% per rail
+ir_drop_pct = 0.5             # this level's share of 3% per rail
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 8681                    # 2:1 rectangle at 56%, 131.76 x 65.88 um at RTL freeze

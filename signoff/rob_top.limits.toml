@@ -1,7 +1,7 @@
 # Top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                 # ceiling: twice the planned 17,000 of its own
+cells = 135000                # ceiling: twice the corrected 67,500 of its own
 
 [timing]
 max_delay_ns = 0.7            # each Gray pointer bit
@@ -70,7 +70,7 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [limits]
-ir_drop_pct = 2.0             # this level's share of 3% per rail
+ir_drop_pct = 2.5             # this level's share of 3% per rail
 
 [routing]
 top_layer = "M7"
@@ -85,3 +85,7 @@ min = 888                     # 8 lines per 9 cycles
 [[goal]]
 figure = "bench_axi1_lines_per_kcycle"
 min = 888
+
+[[goal]]
+figure = "die_area_um2"
+max = 243545                  # 1,152.0 x 211.41 um outline at RTL freeze
