@@ -58,6 +58,12 @@ report_design_area
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_power_activity -input -activity 0.2
+
+# The partitions' views carry no power, so each copy takes its own run's power on the workload (runs, record r14)
+# at its supply pins, as the sign-off's analysis does.
+foreach chan [get_cells -filter "ref_name == rob_chan" *] {
+  set_pdnsim_inst_power -inst [get_full_name $chan] -power 14.19e-3 -corner slow
+}
 analyze_power_grid -net VDD -corner slow -vsrc $out/bumps_VDD.vsrc
 analyze_power_grid -net VSS -corner slow -vsrc $out/bumps_VSS.vsrc
 
