@@ -54,6 +54,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The partition's own bench, which sees the ports that the top's bench cannot
+[[extra_bench]]
+top = "rob_chan_tb"
+files = ["tb/rob_ref.sv", "tests/rob_chan_tb.sv"]
+plusargs = ["+test=lines", "+test=lines +seed=2", "+test=restart", "+test=scan_reset"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
