@@ -1783,6 +1783,12 @@ module rob_tb;
     case_word_at_free(48);
     drain(2000);
     compare_registers("directed");
+
+    // The pad word moves the later word of the odd slot on by nine entries a round, so 32
+    // rounds put it in every entry of every check buffer.
+    for (int round = 0; round < 32; round++)
+      case_slot_neighbours(10, 1, 1);
+    compare_registers("two check words above a freed even slot");
   endtask
 
   // ERRORS
@@ -1964,18 +1970,27 @@ module rob_tb;
 
   // Freeing a word passes its slot's first-word flag on to the slot's next word. Each partition
   // frees a word of an odd slot while the even slot below it has two words in the buffer, and the
-  // even slot's line is looked up at times swept over the frees by its data's delay.
-  task automatic case_slot_neighbours(int data_skew);
+  // even slot's line is looked up at times swept over the frees by its data's delay. With
+  // freed_even the roles swap: the even slot's word is freed while the odd slot above has two.
+  // A pad word of one more line goes ahead of the burst, which moves the pair's later word to
+  // another buffer entry in each round.
+  task automatic case_slot_neighbours(int data_skew, bit freed_even = 0, bit pad = 0);
     rob_line pairs [8][$];
     rob_line others [8][$];
+    rob_line fillers [8][$];
     rob_line lines [$];
     rob_line spare [$];
     rob_cmd cmd;
     longint start;
     int next_slot;
+    int freed;
+    int looked_up;
+    freed = freed_even ? 0 : 1;
+    looked_up = freed_even ? 1 : 0;
     for (int c = 0; c < 8; c++) begin
       pairs[c].delete();
       others[c].delete();
+      fillers[c].delete();
     end
 
     // an even slot and the odd one above it for each channel, allocated in a row
@@ -1989,12 +2004,17 @@ module rob_tb;
       for (int c = 4 * h; c < 4 * h + 4; c++)
         for (int n = 0; n < 5; n++)
           others[c].push_back(queued_line(h, 7 * (c % 4) + 2 + n));
+      if (pad)
+        for (int c = 4 * h; c < 4 * h + 4; c++)
+          fillers[c].push_back(queued_line(h, 28 + c % 4));
     end
     for (int c = 0; c < 8; c++) begin
       for (int i = 0; i < pairs[c].size(); i++)
         lines.push_back(pairs[c][i]);
       for (int i = 0; i < others[c].size(); i++)
         lines.push_back(others[c][i]);
+      for (int i = 0; i < fillers[c].size(); i++)
+        lines.push_back(fillers[c][i]);
     end
     wait_allocated(lines);
     foreach (spare[i])
@@ -2003,11 +2023,15 @@ module rob_tb;
       if (pairs[c][0].slot % 2 != 0 || pairs[c][1].slot != pairs[c][0].slot + 1)
         fail($sformatf("bench: slots %0d and %0d of channel %0d are not an even slot and the one above", pairs[c][0].slot, pairs[c][1].slot, c));
 
-    // words: two others, the odd slot, three others, then both words of the even slot
+    // words: two others, the freed slot, three others, then both words of the looked-up slot
     @(posedge core_clk);
     start = cycle + 100;
     for (int c = 0; c < 8; c++) begin
-      cmd_queue[c].push_back(data_cmd(pairs[c][1]));
+      for (int i = 0; i < fillers[c].size(); i++)
+        cmd_queue[c].push_back(data_cmd(fillers[c][i]));
+      if (fillers[c].size() > 0)
+        cmd_queue[c].push_back(check_cmd(fillers[c]));
+      cmd_queue[c].push_back(data_cmd(pairs[c][freed]));
       for (int i = 0; i < others[c].size(); i++)
         cmd_queue[c].push_back(data_cmd(others[c][i]));
       cmd = new();
@@ -2015,17 +2039,17 @@ module rob_tb;
       cmd.mask = 8'hFF;
       cmd.line[0] = others[c][0];
       cmd.line[1] = others[c][1];
-      cmd.line[2] = pairs[c][1];
+      cmd.line[2] = pairs[c][freed];
       cmd.line[3] = others[c][2];
       cmd.line[4] = others[c][3];
       cmd.line[5] = others[c][4];
-      cmd.line[6] = pairs[c][0];
-      cmd.line[7] = pairs[c][0];
+      cmd.line[6] = pairs[c][looked_up];
+      cmd.line[7] = pairs[c][looked_up];
       cmd.override[7] = 1;
-      cmd.word[7] = other_check(pairs[c][0].pin_check());
+      cmd.word[7] = other_check(pairs[c][looked_up].pin_check());
       cmd.fixed_start = start;
       cmd_queue[c].push_back(cmd);
-      cmd = data_cmd(pairs[c][0]);
+      cmd = data_cmd(pairs[c][looked_up]);
       cmd.fixed_start = start + data_skew;
       cmd_queue[c].push_back(cmd);
     end
