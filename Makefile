@@ -30,8 +30,8 @@ model:
 
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each, the project's own checks
 # and each check's bad case
-OWN_CHECKS = latency slot-reuse flat clocks gray scan-rob_chan scan-rob_top reset-x vt-util feed-points \
-	latency-bad flat-cases scan-rob_chan-bad scan-rob_top-bad reset-x-bad vt-util-bad feed-points-bad
+OWN_CHECKS = latency slot-reuse flat clocks gray scan-rob_chan scan-rob_top reset-x vt-util feed-points formal \
+	latency-bad flat-cases scan-rob_chan-bad scan-rob_top-bad reset-x-bad vt-util-bad feed-points-bad formal-bad
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
 

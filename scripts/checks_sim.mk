@@ -150,3 +150,12 @@ check-feed-points-bad: $(FEED_DEF)
 	else \
 		echo "FAIL bad case: the feed points of the shorter die were not rejected"; exit 1; \
 	fi
+
+# PROOFS FOR SURVIVING MUTANTS
+# Each proof holds with its interface rule, and must fail with the rule dropped
+.PHONY: check-formal check-formal-bad
+check-formal:
+	bash tests/formal/run.sh $(CHECKS)/formal good
+
+check-formal-bad:
+	bash tests/formal/run.sh $(CHECKS)/formal_bad bad

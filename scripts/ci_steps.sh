@@ -31,6 +31,8 @@ step sources_top     signoff run signoff/rob_top.toml --only lock,design,bench -
 step mutants_top     signoff run signoff/rob_top.toml --only mutants --out "$BUILD/ci/so_mutants"
 step coverage_top    signoff run signoff/rob_top.toml --only coverage --out "$BUILD/ci/so_coverage_top"
 step coverage_chan   signoff run signoff/rob_chan.toml --only coverage --out "$BUILD/ci/so_coverage_chan"
+step formal          make BUILD="$BUILD" check-formal
+step formal_bad      make BUILD="$BUILD" check-formal-bad
 step reset_x         make BUILD="$BUILD" check-reset-x
 step reset_x_bad     make BUILD="$BUILD" check-reset-x-bad
 step vt_util_bad     make BUILD="$BUILD" check-vt-util-bad
