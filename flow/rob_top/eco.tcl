@@ -7,18 +7,28 @@ set out $build/rob_top
 set partition $build/rob_chan
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out/synth.v"}]
-set macro_views [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition/rob_chan_%CORNER%.lib]
 set vts [netlist_vts $netlist]
 
 # EXTRACTION
 # In a session of its own, because extraction drops the router's patches from the database.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  read_asap7_libs $vts {slow} $macro_views
+  read_asap7_libs $vts {slow} [list $platform/lib/NLDM/fakeregfile_128x64.lib $partition/rob_chan_%CORNER%.lib]
   read_db $out/route.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/route.spef
   exit
 }
+
+# PARTITION VIEWS
+# The partition's views give scan_clk arcs to its scan outputs alone, so in the shift mode no path from a
+# partition's register into the top's was timed, and flat timing found them up to 9.0 ps short of hold on T26.
+# The repair reads views with the shift view's scan_clk arcs on every output. In the functional mode scan_clk
+# is held low, so those arcs time nothing there.
+foreach corner {slow fast} {
+  exec python3 flow/common/merge_views.py $partition/rob_chan_func_$corner.lib $partition/rob_chan_shift_$corner.lib \
+    -o $out/rob_chan_${corner}_scan_arcs.lib --checked {scan_in*} --driven {scan_out*} >@ stdout 2>@ stderr
+}
+set macro_views [list $platform/lib/NLDM/fakeregfile_128x64.lib $out/rob_chan_%CORNER%_scan_arcs.lib]
 
 # ROUTED DESIGN WITH ITS PARASITICS
 read_asap7_libs $vts {slow fast} $macro_views
