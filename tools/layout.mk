@@ -129,7 +129,7 @@ $(top)/route.odb: $(call stamp,top_route)
 	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers|slew or load" $(@D)/route.log
 
 # The ECO extracts the routed top in a session of its own and repairs what misses on those parasitics.
-$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl flow/common/limits.tcl FORCE
+$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl flow/common/limits.tcl flow/common/merge_views.py FORCE
 	@$(make_stamp)
 $(top)/eco.odb: $(call stamp,top_eco)
 	ECO_EXTRACT=1 $(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco_extract.log)
