@@ -293,7 +293,10 @@ The registers that drive the partitions' ``cfg_offset``, ``cfg_phase`` and
 
 The top is laid out with two abstracts of its own making. The partition's is
 its exact shapes along a 1 um rim, with its interior blocked on M1 to M5 and
-all of M6. The SRAM's is the kit's with its M4 supply stripes starting where the
+all of M6. Each of its M6 supply straps is given whole and again as abutting
+pieces of 1.08 um, because the static drop analysis joins a block's current
+to the centre of each supply pin shape: whole straps alone put each strap's
+current in at its middle, up to 6 um from the top's M7 straps (runs/r16). The SRAM's is the kit's with its M4 supply stripes starting where the
 macro's M4 obstruction starts, 76 nm from the signal pins. In the kit's
 abstract the stripes start 24 nm from the pins, under the 72 nm that the
 technology asks beside a wide wire, and the router left a marker at 130 of
@@ -319,9 +322,15 @@ every pin, 10% under the partition's tightest limit, since the sign-off
 command's extraction read one pin above the flow's. A repair of every net
 buffered the long wires and the nets over the partitions as well, 27,772
 buffers on the global routes of run T19, and cost 694 ps of setup. The ECO's
-setup repair aims 12 ps beyond zero, for the scheduler inputs, whose delay
-flat timing refers to a mean clock arrival that takes in the partitions'
-registers (runs/r14).
+setup repair takes the scheduler and ``rready`` inputs as arriving 15 ps
+after their 420 ps budget, because the flow and the sign-off each refer an
+input's delay to their own register nearest the mean clock arrival, and the
+two read these paths up to 9.3 ps apart (runs/r15). Hold is repaired to
+8 ps beyond zero, and the scheduler inputs' hold in the shift mode to 20 ps
+beyond it, where flat timing read them 12 ps worse than the sign-off. The
+ECO times the shift mode against partition views that carry ``scan_clk``
+arcs on every output, so that it sees the paths from the partitions'
+registers into the top's at ``scan_clk`` (runs/r16).
 
 Clock trees
 -----------
