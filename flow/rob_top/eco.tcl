@@ -58,17 +58,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_slow_corner_derates
 read_second_mode shift $vts [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "flow/sdc/rob_top_shift.sdc"}] func $macro_views
 
-# SHIFT-MODE HOLD MARGIN ON THE SCHEDULER INPUTS
+# SHIFT-MODE HOLD MARGIN ON THE CORE INPUTS
 # In the shift mode every input's earliest arrival is the register nearest the mean scan_clk arrival, and the
-# tag registers that the scheduler inputs feed take scan_clk late. On T25 the sign-off's timing passed those
-# paths by 1.2 ps and flat timing, whose reference is a partition's register, missed by 10.9 ps (runs, record
-# r15). For the repair alone they arrive 20 ps earlier; their functional setup is reported below.
+# registers that the scheduler and rready inputs feed take scan_clk late. On T25 the sign-off's timing passed
+# the scheduler paths by 1.2 ps and flat timing, whose reference is a partition's register, missed by 10.9 ps
+# (runs, record r15); on T28 flat timing missed the rready paths by 6.7 ps (runs, record r16). For the repair
+# alone they arrive 20 ps earlier; their functional setup is reported below.
 set shift_hold_margin_ps 20
 set_mode shift
 set sched_inputs [get_ports -filter "direction == input" {sched_*}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_hold_margin_ps}] $sched_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_hold_margin_ps}] $core_inputs
 set_mode func
-puts "scheduler inputs for the shift-mode hold repair: [llength $sched_inputs] ports at -min -$shift_hold_margin_ps ps"
+puts "core inputs for the shift-mode hold repair: [llength $core_inputs] ports at -min -$shift_hold_margin_ps ps"
 set scenes {slow fast shift_slow shift_fast}
 read_spef $out/route.spef
 puts "worst path from the core inputs, with the repair's port margin:"
@@ -99,6 +100,12 @@ if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
   }
   # 8 ps: flat timing across the partitions read shift-mode hold 4.6 ps worse than this stage on run T24.
   repair_timing -hold -hold_margin 8
+  # The sign-off's extraction read a path from a partition's output through the ECO's hold buffers 26 ps worse
+  # than this stage on T28 (runs, record r16). Cells on paths within 30 ps of the target are resized or swapped
+  # to a faster threshold, which leaves the hold buffers in place; then only the ends that now miss hold are
+  # repaired, without a second round of padding.
+  repair_timing -setup -setup_margin 30 -sequence {size vt_swap} -skip_pin_swap
+  repair_timing -hold -hold_margin 8 -hold_missed_only
   repair_limit_violators $out/eco_limits.rpt
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]
