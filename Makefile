@@ -32,8 +32,13 @@ model:
 # and each check's bad case
 OWN_CHECKS = latency slot-reuse flat clocks gray scan-rob_chan scan-rob_top reset-x vt-util feed-points formal \
 	latency-bad flat-cases scan-rob_chan-bad scan-rob_top-bad reset-x-bad vt-util-bad feed-points-bad formal-bad
+# RELEASE=1 applies the release bars; CHAN_JOBS and TOP_JOBS are the whole runs' cores (scripts/signoff.sh)
+RELEASE ?= 0
+CHAN_JOBS ?= 4
+TOP_JOBS ?= 10
 signoff:
-	OWN_CHECKS="$(OWN_CHECKS)" BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/signoff.sh
+	OWN_CHECKS="$(OWN_CHECKS)" BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=$(RELEASE) CHAN_JOBS=$(CHAN_JOBS) \
+		TOP_JOBS=$(TOP_JOBS) bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_*
