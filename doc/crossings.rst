@@ -213,10 +213,12 @@ a core side that falls further behind is reported as an overflow on
 Beat offset. The setting changes only while the channel carries no burst
 (interface specification, Registers), and takes effect within 4 ``rclk``
 cycles. Its three bits are not unit-distance, so a change is safe only
-because no burst uses it meanwhile. The bound counts from the partition's
-reference register, and the top's copy beside each partition takes 250 ps
-of it. That leaves the partition about 240 ps for its wire and for the hold
-buffers that the shift mode needs on the same path.
+because no burst uses it meanwhile. The bound counts from the ``core_clk``
+edge at the partition's pin, so the 204.5 ps of tree down to the register
+that the budget refers to come off it, and the top's copy beside each
+partition takes 250 ps. That leaves the partition 245 ps for its wire and
+for the hold buffers that the shift mode needs on the same path, of which
+run T30 used 173.7 ps.
 
 Resets. Assertion acts at once on every synchronizer. Release is taken
 through two flops of the destination clock, so a release inside a flop's

@@ -324,7 +324,7 @@ The partition's grid is its M1 and M2 rails, M5 straps of 0.12 um every
 supply pins across its full width: 27 VDD and 28 VSS straps in run T30
 (``rob_chan/final.def``). The top joins each M6 pin from its M7 straps.
 
-The top's grid runs M1 to M9:
+Beside its M1 and M2 rails, the top's grid has these straps:
 
 =====  ==========================  ==========================
 layer  straps                      pitch
@@ -353,9 +353,33 @@ VSS   25, 75, ... 1125         25, 75, 125, 175                 92
 The sign-off feeds each rail at three points along each M9 strap under each
 pad, 528 points on VDD and 552 on VSS.
 
-The sign-off's power and drop analysis adds the specification's 3 mW for
-each SRAM, 66 mW for the 22 macros, and takes each partition's power from
-the partition's own sign-off run.
+Rail currents follow from the power on the workload of the top's bench at
+the typical corner, whose supply is 0.70 V. The same current flows in VDD
+and in VSS.
+
+.. list-table:: Power and rail current, run T30 (commit b1c7efa)
+   :header-rows: 1
+
+   * - level
+     - power
+     - current on each rail
+     - static drop, VDD and VSS
+     - source
+   * - one ``rob_chan``
+     - 14.19 mW
+     - 20.3 mA
+     - 0.246% (1.72 mV) and 0.220% (1.54 mV), against 0.5%
+     - ``signoff/rob_chan/report.json``, ``signoff/rob_chan/ir/VDD.log``
+
+The sign-off's power and drop analysis of the top adds the specification's
+3 mW for each SRAM, 66 mW for the 22 macros, and counts each partition at
+the power of the partition's own sign-off run.
+
+The flow's own drop analysis of the top, in its finish stage, counts
+283 mW at SS and 0.63 V, or 449 mA on each rail, and reads 1.48% on both
+rails (9.35 mV on VDD, 9.30 mV on VSS) in ``rob_top/finish.log``. It gives
+each partition a fixed 14.19 mW and the inputs an activity of 0.2, so it is
+an estimate beside the sign-off's figure.
 
 Scan
 ----
