@@ -320,9 +320,10 @@ Both levels have one supply, VDD and VSS. The static drop is at most 3% per
 rail, shared out as 0.5% in the partition and 2.5% in the top.
 
 The partition's grid is its M1 and M2 rails, M5 straps of 0.12 um every
-2.7 um, and M6 straps of one 32 nm track each every 2.304 um, which are its
-supply pins across its full width: 27 VDD and 28 VSS straps in run T30
-(``rob_chan/final.def``). The top joins each M6 pin from its M7 straps.
+2.7 um, and a VDD and a VSS strap on M6 every 2.304 um, each one 32 nm
+track wide. The M6 straps run across the partition's full width and are its
+supply pins, 27 on VDD and 28 on VSS in run T30 (``rob_chan/final.def``).
+The top joins each of them from its M7 straps.
 
 Beside its M1 and M2 rails, the top's grid has these straps:
 
