@@ -326,8 +326,13 @@ setup repair takes the scheduler and ``rready`` inputs as arriving 15 ps
 after their 420 ps budget, because the flow and the sign-off each refer an
 input's delay to their own register nearest the mean clock arrival, and the
 two read these paths up to 9.3 ps apart (runs/r15). Hold is repaired to
-8 ps beyond zero, and the scheduler inputs' hold in the shift mode to 20 ps
-beyond it, where flat timing read them 12 ps worse than the sign-off. The
+8 ps beyond zero, and the hold of the scheduler and ``rready`` inputs in the
+shift mode to 20 ps beyond it, where flat timing read them up to 12 ps worse
+than the sign-off. After the hold repair, cells on paths within 30 ps of the
+setup target are resized or moved to a faster threshold, and only the ends
+that then miss hold are repaired again, because the sign-off's extraction
+read a path through the hold buffers at a partition's output 26 ps worse
+than the ECO did (runs/r16). The
 ECO times the shift mode against partition views that carry ``scan_clk``
 arcs on every output, so that it sees the paths from the partitions'
 registers into the top's at ``scan_clk`` (runs/r16).

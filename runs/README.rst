@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is the worst
 setup slack at the SS corner with ideal clocks, 5% derates and 30 ps of
 uncertainty, on placement parasitics; hold, overflow and DRC are not read
-before the clock tree and routing exist. Area is the placed standard-cell
-area. The records below give the paths and the changes.
+before the clock tree and routing exist. Area is the placed area (for the top,
+blocks included, as below). The records below give the paths and the changes.
 
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 run     commit    level     stage       WNS (ps)    TNS (ps)     hold    overflow  DRC     area (um2)
@@ -44,8 +44,10 @@ T26     32e3290   rob_top   extracted   +15.0       0            +31.0   0      
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
 tracks over the global router's adjusted capacity. C1 went past the overflow
-gate, which did not yet stop the run, so its routed figures are a trial. The top's area includes the top's own cells only;
-its die was 880 x 141 um with the eight partitions and 22 SRAMs as blocks up
+gate, which did not yet stop the run, so its routed figures are a trial. The top's area is the design area that the
+placer reports, which counts the partitions and the SRAMs as blocks besides
+the top's own cells; with the outlines of run T30, the blocks make 75,622 um2
+of it (eight partitions of 8,680 um2 and 22 SRAMs of 281 um2). Its die was 880 x 141 um with the eight partitions and 22 SRAMs as blocks up
 to P5, and is 1,152.0 x 211.4 um from T13. The top's T runs are after its
 clock tree; T7 and T13 had local changes between commits (gates and layer
 adjustments) that runs/r08 and runs/r10 describe. T13's slack is on global
