@@ -51,23 +51,23 @@ own_sims() {
     step vt_util_bad     make BUILD="$BUILD" check-vt-util-bad
 }
 
+# The top's early run reads the partition's placed views, so it follows them.
 partition() {
     step synth_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/synth.v"
+    step synth_top       make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_top/synth.v"
     step place_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/place.def"
     step views_chan      make BUILD="$BUILD" THREADS="$THREADS" VIEW_STAGE=place "$BUILD/rob_chan/rob_chan_slow.lib"
+    step early_top       signoff run signoff/rob_top.toml --early "$BUILD/rob_top/synth.v" -j 2 --out "$BUILD/ci/early_top" &
+    local early_top=$!
     step place_checks    make BUILD="$BUILD" THREADS="$THREADS" check-place-rob_chan
     step equiv_chan      make BUILD="$BUILD" THREADS="$THREADS" equiv-rob_chan EQ_NETLIST="$BUILD/rob_chan/place.v"
     step floorplan_chan  make BUILD="$BUILD" THREADS="$THREADS" check-floorplan-rob_chan
     step early_chan      signoff run signoff/rob_chan.toml --early "$BUILD/rob_chan/place.def" -j 2 --out "$BUILD/ci/early_chan"
-}
-
-top() {
-    step synth_top       make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_top/synth.v"
-    step early_top       signoff run signoff/rob_top.toml --early "$BUILD/rob_top/synth.v" -j 2 --out "$BUILD/ci/early_top"
+    wait $early_top
 }
 
 chains=()
-for chain in sources mutants coverage own_sims partition top; do
+for chain in sources mutants coverage own_sims partition; do
     $chain &
     chains+=($!)
 done
