@@ -35,7 +35,7 @@ OWN_CHECKS = latency slot-reuse flat clocks gray scan-rob_chan scan-rob_top rese
 # RELEASE=1 applies the release bars; CHAN_JOBS and TOP_JOBS are the whole runs' cores (scripts/signoff.sh)
 RELEASE ?= 0
 CHAN_JOBS ?= 4
-TOP_JOBS ?= 10
+TOP_JOBS ?= 8
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=$(RELEASE) CHAN_JOBS=$(CHAN_JOBS) \
 		TOP_JOBS=$(TOP_JOBS) bash scripts/signoff.sh

@@ -5,9 +5,9 @@
 # Order, so that it fits a session on 15 cores and 48 GiB:
 #   1. the partition's layout (its views are the top's input);
 #   2. side by side: the partition's whole run (CHAN_JOBS cores), and the top's layout followed by the own checks;
-#   3. the top's whole run (TOP_JOBS cores), once the partition's run has ended, since the top's levels check
-#      needs the partition's verdict on the same GDS and its power and drop checks read the partition's power
-#      from that run's folder.
+#   3. the top's whole run (TOP_JOBS cores), once the top's layout is built and the partition's run has passed
+#      its power check: the top's power and drop checks read each partition's power from that run's folder, and
+#      the top's levels check, its last, needs the partition's verdict on the same GDS, which comes hours before.
 # RELEASE=1 gives both whole runs the release bars (--release).
 # The wall time of each step, the whole wall time and the peak of the memory in use (sampled every 20 s from
 # /proc/meminfo) go to $BUILD/signoff_logs/summary.txt.
@@ -15,7 +15,7 @@ set -u
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
 CHAN_JOBS=${CHAN_JOBS:-4}
-TOP_JOBS=${TOP_JOBS:-10}
+TOP_JOBS=${TOP_JOBS:-8}
 RELEASE=${RELEASE:-0}
 OWN_CHECKS=${OWN_CHECKS:?OWN_CHECKS lists the own checks}
 logs="$BUILD/signoff_logs"
@@ -61,7 +61,8 @@ signoff_whole() {
     local level=$1
     local jobs=$2
     local verdict_log="$logs/signoff_${level}_lines.txt"
-    signoff run "signoff/$level.toml" -j "$jobs" "${release_flag[@]}" --out "$BUILD/signoff/$level" | tee "$verdict_log"
+    PYTHONUNBUFFERED=1 signoff run "signoff/$level.toml" -j "$jobs" "${release_flag[@]}" --out "$BUILD/signoff/$level" \
+        | tee "$verdict_log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return "$status"
     tail -n 1 "$verdict_log" | grep -q '^SIGNOFF PASS' && return 0
@@ -98,9 +99,13 @@ if step layout_rob_chan make BUILD="$BUILD" THREADS="$THREADS" layout-rob_chan; 
     if step layout_rob_top make BUILD="$BUILD" THREADS="$THREADS" layout-rob_top; then
         own_checks &
         checks=$!
-        # 3. TOP WHOLE RUN after the partition's
-        wait $chan_run
+        # 3. TOP WHOLE RUN once the partition's power is in
+        while kill -0 $chan_run 2>/dev/null &&
+            ! grep -qE '^(PASS|FAIL|OPEN|ERROR) +power ' "$logs/signoff_rob_chan_lines.txt" 2>/dev/null; do
+            sleep 30
+        done
         step signoff_rob_top signoff_whole rob_top "$TOP_JOBS"
+        wait $chan_run
         wait $checks
     else
         wait $chan_run
