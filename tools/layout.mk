@@ -143,6 +143,20 @@ $(top)/final.gds: $(call stamp,top_finish)
 	grep -hE "^(slow|fast) |across levels|Percentage drop|final.gds" $(@D)/finish.log
 $(top)/final.odb $(top)/final.def $(top)/final.v $(top)/final.spef: $(top)/final.gds ;
 
+# HAND-OFF PARASITICS
+# One SPEF for each extraction corner, from the finished database of each level.
+view_dir = $(BUILD)/views
+corner_spef = mkdir -p $(@D); SPEF_LEVEL=$(1) SPEF_DIR=$(@D) \
+	$(call run_layout,flow/common/corner_spef.tcl,$(BUILD)/$(1)/views_spef.log); grep -h "^$(1) " $(BUILD)/$(1)/views_spef.log
+
+$(view_dir)/rob_chan_slow.spef: $(chan)/final.odb flow/common/corner_spef.tcl
+	$(call corner_spef,rob_chan)
+$(view_dir)/rob_chan_typical.spef $(view_dir)/rob_chan_fast.spef: $(view_dir)/rob_chan_slow.spef ;
+
+$(view_dir)/rob_top_slow.spef: $(top)/final.odb flow/common/corner_spef.tcl
+	$(call corner_spef,rob_top)
+$(view_dir)/rob_top_typical.spef $(view_dir)/rob_top_fast.spef: $(view_dir)/rob_top_slow.spef ;
+
 # PICTURES AND CHECKS
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 $(BUILD)/%/route.def: $(BUILD)/%/route.odb ;
