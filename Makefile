@@ -8,6 +8,7 @@ include tools/layout.mk
 include tools/sim.mk
 include scripts/checks_sim.mk
 include scripts/checks_flat.mk
+include scripts/views.mk
 
 
 .PHONY: all ci bench early model signoff clean
@@ -41,7 +42,7 @@ signoff:
 		TOP_JOBS=$(TOP_JOBS) bash scripts/signoff.sh
 
 clean:
-	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_*
+	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_* $(BUILD)/views
 
 # Placed rob_chan: no unconstrained endpoint, no constraint that matches nothing,
 # every instance placed, macros in the die, every supply pin on a supply net
