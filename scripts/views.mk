@@ -9,7 +9,7 @@ chan_views = $(addprefix $(view_dir)/,rob_chan.gds rob_chan.lef $(view_corners:%
 top_views = $(addprefix $(view_dir)/,rob_top.gds rob_top.v rob_chan.v $(view_corners:%=rob_top_%.spef) \
 	$(view_modes:%=rob_top_%.sdc))
 
-.PHONY: views
+.PHONY: views check-views-bad
 
 # HAND-OFF VIEWS
 # The flow's own files are copied. The SPEF of each corner comes from the layout make include.
@@ -38,3 +38,7 @@ $(view_dir)/views.rst: $(chan_views) $(top_views) scripts/views_table.py FORCE
 # Every view is read once by a tool of the flow, and the target fails on any view that is not read cleanly.
 views: $(view_dir)/views.rst
 	sh scripts/read_views.sh $(view_dir) $(CHECKS)/views
+
+# Six broken copies of views, each of which its reader must reject
+check-views-bad: $(chan_views) $(view_dir)/rob_top.v
+	sh tests/cases/views_bad/run.sh $(view_dir) $(CHECKS)/views_bad
