@@ -40,6 +40,9 @@ T23     e913055   rob_top   extracted   +2.3        0            +29.1   1      
 T24     e670389   rob_top   extracted   +7.8        0            +29.1   1         0       n/r
 T25     aa4a9bd   rob_top   extracted   +12.4       0            +29.6   0         0       n/r
 T26     32e3290   rob_top   extracted   +15.0       0            +31.0   0         0       n/r
+T27     9a45b63   rob_top   extracted   +27.3       0            +26.9   n/r       0       n/r
+T28     065e539   rob_top   extracted   +13.1       0            +27.2   1         0       n/r
+T30     6429cdc   rob_top   extracted   +28.0       0            +27.1   1         0       89,350
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -64,8 +67,12 @@ and T24 that of its fourth and fifth sign-off runs. T25 takes the
 partition's abstract with its pins' own wires joined to the pins and the
 ECO's port margin (runs/r15). T26 adds the ECO's shift-mode hold margin
 on the scheduler inputs and is what the flow builds from commit 32e3290 on.
-C4's area is the sign-off run's cell area; T20 to T26 were not read for
-area.
+T27 takes the partition's abstract with its supply straps in pieces, T28
+the ECO's shift-mode views with scan_clk arcs on every output, and T30 the
+ECO's resize after its hold repair and the rready inputs' shift-mode hold
+margin; T30 is what the flow builds from commit 6429cdc on (runs/r16).
+C4's area is the sign-off run's cell area; T20 to T28 were not read for
+area, and T30's is the placer's figure before the clock tree.
 
 Records
 -------
@@ -90,3 +97,7 @@ Records
 * r15_signoff5.rst: the routing check's queue, the partitions' pin ends, the
   ECO's port margin (T25) and shift-mode hold margin (T26), and the top's
   fifth sign-off run, on T24
+* r16_closure.rst: the changed limits, the top's static drop, shift-mode
+  hold across the hierarchy, setup at a partition output, the surviving
+  mutants, runs T27 to T30, the whole runs on C4 and T30, and make
+  signoff and CI side by side

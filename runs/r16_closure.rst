@@ -1,0 +1,194 @@
+Changed limits, the top's static drop, the mutants, and runs T27 to T30
+=========================================================================
+
+Changed limits
+--------------
+
+The specification's limits were copied again (commit 7b477ae). Three of
+them changed:
+
+* The top's cell ceiling is 135,000. The plan's cell counts now give the
+  top's own size as 67,500, derived from the first synthesis of the full
+  structure (66,469), in place of the early estimate of 17,000. The
+  ``rob_top:size`` row came off the pending list.
+* The static drop is shared between the levels: 0.5% in ``rob_chan`` and
+  2.5% in ``rob_top``, 3% per rail in all.
+* Both levels have a goal on the die area: 8,681 um2 for ``rob_chan``
+  (131.76 x 65.88 um) and 243,545 um2 for ``rob_top`` (1,152.0 x
+  211.41 um). Both outlines are unchanged.
+
+The partition's whole run on C4 under the new limits (commit 7b477ae) gave
+SIGNOFF PASS with 27 checks passed, a drop of 0.25% and a die of
+8,680.3 um2. It gave SIGNOFF PASS again at commit 8c4ef9e with the
+partition's own bench among its benches (below).
+
+Static drop at the top
+----------------------
+
+On T24 the sign-off's drop analysis read 4.34% on VDD (30.3 mV) and 4.22%
+on VSS (29.5 mV), both at the centre of ``u_chan_3``, against 2.5%. The
+flow's own analysis read 1.31% because the partitions' views carry no power
+and it gave them no current.
+
+The analysis joins a block's current to the centre of each of its supply pin
+shapes. The partition's abstract gave each M6 supply strap as one shape, so
+each strap's current came in at its middle, 4.7 and 6.1 um along a 32 nm M6
+wire from the top's nearest M7 straps. The partition draws the current all
+along the strap through its own grid, so this is a fault of the view, not of
+the grid.
+
+* The abstract now gives each supply strap whole and again as abutting
+  pieces of 1.08 um (``flow/common/partition_lef.py --supply-segment``,
+  commit 9a45b63). The whole strap stays first, because the grid builder
+  cuts a via at a piece's end down to the piece (seven cuts became five
+  when the pieces stood alone).
+* The flow's finish stage gives each partition copy its workload power of
+  14.19 mW at the slow corner, so its own analysis sees the partitions' current.
+
+===========================  =============  =============  ==============
+run                          VDD            VSS            partitions
+===========================  =============  =============  ==============
+T24, sign-off (before)       4.34%          4.22%          worst node
+T28, sign-off ``ir`` group   1.43% (10.0    1.79% (12.5    2.1 mV, 1.6 mV
+                             mV)            mV)
+===========================  =============  =============  ==============
+
+On T28 the worst nodes are in the SRAM row (x = 1,018 um on VDD, x = 752 um
+on VSS), no longer in a partition, at a power of 383 mW. A run of the ``ir``
+group on T27 read 1.43% and 1.79% as well, but the partition's own run was
+rewriting its folder at the time, so the partitions had no power in it; it
+does not count. The flow's own analysis reads 1.48% on both rails on T30.
+The ``rob_top:ir`` row came off the pending list.
+
+Shift-mode hold across the hierarchy
+------------------------------------
+
+On T26 flat timing missed shift-mode hold at FF by 9.0 ps on 35 paths from
+the partitions' registers into the top's write band. The ECO timed the
+shift mode against partition views whose ``scan_clk`` arcs stood on the scan
+outputs alone, so it never saw those paths. It now writes views of its own
+with ``scan_clk`` arcs on every output (``flow/common/merge_views.py``) and
+repairs against them (commit 3bfc43b). A build from the ECO stage on T26
+then passed flat timing by +6.3 ps and the sign-off's timing by +8.2 ps.
+
+On T28 flat timing missed by 6.7 ps at three endpoints in the shift mode at
+FF, the worst ``u_half_0.u_release.r_data[366]`` from the input
+``axi0_rready``. Flat timing refers the input to a partition's register
+(403.4 ps) and the ECO to the top's (490.6 ps). The ECO's 20 ps shift-mode
+hold margin covered only the scheduler inputs. It now covers the ``rready``
+inputs as well (commit 6429cdc).
+
+Setup at a partition output
+---------------------------
+
+On T28 the sign-off's timing missed setup at SS by 5.1 ps at
+``u_half_0.u_release.c_syn[32]``, from ``u_chan_3`` (``lk_hit``). The flow
+read the same path at +20.9 ps. The sign-off's extraction gives the path
+about 5% more capacitance and its launch clock 7.2 ps later, and six hold
+buffers (185 ps) sit in front of the D pin, whose hold at FF is +120.6 ps.
+
+After its hold repair, the ECO now resizes cells on paths within 30 ps of
+the setup target or moves them to a faster threshold, and then repairs only
+the ends that miss hold (commit 6429cdc). A trial of that step alone on T28
+(T29b) read setup +27.5 ps at SS and hold +27.1 ps at FF in the flow, with
+181 cells resized and no hold buffer added.
+
+Surviving mutants
+-----------------
+
+Each survivor of the mutation check was given a better test or an argument
+(the test plan, Mutation results and Survivors):
+
+* The partition has a bench of its own (``tests/rob_chan_tb.sv``), which
+  checks its ports and counts for its coverage and mutation checks, with
+  the runs ``lines`` (seeds 0 and 2), ``restart`` and ``scan_reset``.
+* The top's directed run frees an even slot's word while the odd slot above
+  holds two words, with the later one stepped through every entry of every
+  check buffer.
+* Two survivors that no port shows under the interface's rules have proofs
+  (``apb_setup``, ``lane_pair``), run by ``make check-formal``; each fails
+  without its rule (``make check-formal-bad``).
+
+===========  =======================  ===========
+level        before                   now
+===========  =======================  ===========
+rob_top      26 of 30, 20 of 20       27 of 30, 20 of 20
+rob_chan     26 of 30, 18 of 20       28 of 30, 19 of 20
+===========  =======================  ===========
+
+Six survivors remain, three at each level. The test plan gives, for each,
+why no port shows it while the ports keep to the interface specification.
+
+Run T30
+-------
+
+T30 is the top built from its synthesis on C4 with the flow of commit
+6429cdc: both ECO changes above (the rready inputs' shift-mode hold margin
+and the resize after the hold repair). The flow is deterministic, and the
+partition rebuilt at this commit gives C4's figures again.
+
+===================================  ===============  ===============
+figure                               T28              T30
+===================================  ===============  ===============
+ECO cells new, resized or moved      9,019            9,260
+flow setup at SS, extracted          +13.1 ps         +28.0 ps
+flow hold at FF, extracted           +27.2 ps         +27.1 ps
+router markers                       0                0
+global route overflow                2 edges, 1 trk   2 edges, 1 trk
+flow static drop (VDD, VSS)          n/r              1.48%, 1.48%
+flat: func setup at SS               n/r              +31.1 ps
+flat: shift hold at FF               -6.7 ps          +2.1 ps
+===================================  ===============  ===============
+
+Flat timing (``make check-flat``, 39 minutes, four sessions of 9.2 to
+9.5 GB) passes every session on T30. The worst shift-mode hold at FF is now
+``u_half_0.u_tag_pipe.tag_check_q[3]`` (+2.1 ps), and the rready paths of
+T28 pass. Every own check passes on T30: latency, the reused-slot case,
+clocks (core_clk 71.1 ps of skew and 507.2 ps of insertion at SS), the Gray
+bits (150.4 to 162.2 ps, spread 6.6 ps at most), scan shift through all
+26 chains, reset from X, SLVT share, feed points and the two proofs, and
+every bad case fails as it must.
+
+The sign-off's own timing has not run on T30: a run of ``--only
+slack,electrical`` was stopped by the kernel for memory in its last
+session (shift mode at TT), beside the other runs below.
+
+Whole runs
+----------
+
+The partition's whole run with the release bars on C4 (commit 6429cdc)::
+
+    PASS  gatesim      24 of 24 items passed, 5398 s
+    PASS  mutants      2 of 2 items passed, 5616 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+It took 93 minutes at ``-j 4``. Its power check had passed at 47 minutes.
+At a release only the top's bench counts for the partition's mutants: 90%
+of all and 90% of the control draw.
+
+The top's first whole run on T30 (``-j 10 --release``, commit 85ebe1c) was
+stopped by the kernel for memory after 38 minutes. The sign-off's own
+process held 18 GB, beside the partition's run, a run of ``--only
+slack,electrical`` (one timing session of 14.7 GB), a flat timing session
+and CI. It had passed lock, size, design, structure, equiv, rtl, bench
+(17 of 17) and coverage. It was started again at ``-j 8`` at commit
+f1d314b once the partition's run had ended.
+
+make signoff and CI
+-------------------
+
+``make signoff`` now runs the partition's whole run beside the top's layout
+and the own checks, and starts the top's whole run once the partition's
+run has passed its power check. The top's power and drop checks read each
+partition's power from that run's folder, and its levels check, its last,
+reads the partition's verdict, which comes over an hour earlier. On the
+runs above, the partition's power was in 47 minutes after its start, and
+its verdict after 93. ``make signoff`` as a whole has not yet been run in
+this form, so its wall time and peak memory are not known.
+
+CI runs its 20 steps in five chains side by side (scripts/ci_steps.sh).
+A first try put the top's early run beside the partition's placed views,
+which it reads, and it failed on 1,776 unconstrained endpoints; it now
+follows them.
