@@ -8,6 +8,7 @@ include tools/layout.mk
 include tools/sim.mk
 include scripts/checks_sim.mk
 include scripts/checks_flat.mk
+include scripts/views.mk
 
 
 .PHONY: all ci bench early model signoff clean
@@ -35,13 +36,13 @@ OWN_CHECKS = latency slot-reuse flat clocks gray scan-rob_chan scan-rob_top rese
 # RELEASE=1 applies the release bars; CHAN_JOBS and TOP_JOBS are the whole runs' cores (scripts/signoff.sh)
 RELEASE ?= 0
 CHAN_JOBS ?= 4
-TOP_JOBS ?= 10
+TOP_JOBS ?= 8
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" BUILD=$(BUILD) THREADS=$(THREADS) RELEASE=$(RELEASE) CHAN_JOBS=$(CHAN_JOBS) \
 		TOP_JOBS=$(TOP_JOBS) bash scripts/signoff.sh
 
 clean:
-	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_*
+	rm -rf $(BUILD)/rob_chan $(BUILD)/rob_top $(BUILD)/ci $(BUILD)/signoff_* $(BUILD)/views
 
 # Placed rob_chan: no unconstrained endpoint, no constraint that matches nothing,
 # every instance placed, macros in the die, every supply pin on a supply net
