@@ -420,28 +420,33 @@ low, is not a mode of the constraints and is not timed.
 Views
 -----
 
-The views are rebuilt from the sources with::
+The hand-off views are rebuilt from the sources with::
 
     make views
 
-It builds both levels to GDS and writes the list of the views that it
-produced into ``build/views/``. These are the views that the flow writes:
+The target builds both levels as far as needed, writes the views into
+``build/views/``, and lists them there with each file's level, corner and
+mode in ``build/views/views.rst``. It then reads every view back once and
+fails on any that is not read cleanly.
 
-==========  ====================================  ============================================
-level       view                                  file
-==========  ====================================  ============================================
-rob_chan    layout                                ``build/rob_chan/final.gds``
-rob_chan    abstract used by the top              ``build/rob_chan/rob_chan.lef``
-rob_chan    exact abstract                        ``build/rob_chan/rob_chan_exact.lef``
-rob_chan    timing, both modes, SS, TT and FF     ``build/rob_chan/rob_chan_{slow,typical,fast}.lib``
-rob_chan    netlist, placed design, parasitics    ``build/rob_chan/final.{v,def,spef}``
-rob_chan    constraints of the views              ``build/rob_chan/views.sdc``, ``views_shift.sdc``
-rob_top     layout with the partitions merged     ``build/rob_top/final.gds``
-rob_top     netlist, placed design, parasitics    ``build/rob_top/final.{v,def,spef}``
-SRAM        abstract used by the top              ``build/sram/fakeregfile_128x64.lef``
-==========  ====================================  ============================================
+==========  ===================================================================
+level       views in ``build/views/``
+==========  ===================================================================
+rob_chan    ``rob_chan.gds``, the abstract ``rob_chan.lef``, Liberty at SS, TT
+            and FF (``rob_chan_slow.lib``, ``_typical.lib``, ``_fast.lib``),
+            the routed netlist ``rob_chan.v``, a SPEF for each extraction
+            corner, and the SDC of each mode (``rob_chan_func.sdc``,
+            ``rob_chan_shift.sdc``)
+rob_top     ``rob_top.gds`` with the partitions merged, the netlist
+            ``rob_top.v`` with ``rob_chan.v`` beside it, a SPEF for each
+            corner, and the SDC of each mode (``rob_top_func.sdc``,
+            ``rob_top_shift.sdc``)
+==========  ===================================================================
 
-The SRAM model has no layout, so it stays an empty cell in the top's GDS,
-to be replaced by the SRAM's own layout. The constraints of both levels
-are their SDCs by mode in ``flow/sdc``, which the flow reads as they are.
-Which tool runs each step, and its version, is listed under ``tools/``.
+The partition's Liberty is its functional view with the shift view's
+``scan_clk`` arcs of the scan ports added, so one view serves both modes.
+The SRAM model has no layout and stays an empty cell in the top's GDS, to
+be replaced by the SRAM's own layout. The top is laid out with the kit's
+SRAM abstract, its M4 supply stripes held 76 nm from the signal pins, which
+the flow writes to ``build/sram/fakeregfile_128x64.lef``. Which tool runs each step, and its
+version, is listed under ``tools/``.
