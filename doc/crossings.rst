@@ -30,7 +30,7 @@ alone.
 Crossings
 ---------
 
-The figures are those of run T30 (commit b1c7efa) at SS with extracted
+The figures are those of run T30 (flow of commit 6429cdc) at SS with extracted
 parasitics. A delay is counted as its bound counts it: from the launching
 register's clock pin, from the top's reset pin, or for a partition's input
 from the ``core_clk`` edge at the partition's pin. The last includes the
@@ -159,7 +159,7 @@ Gray pointer bits
 ``make check-gray`` reads each bit of each write pointer and the open flag
 on the whole hierarchy, from the source register's clock pin to the
 synchronizer's input, as the bound counts it (``checks/gray_slow.rpt`` and
-``checks/gray_fast.rpt`` of run T30, commit b1c7efa). Its limits are the
+``checks/gray_fast.rpt`` of run T30, commit 6429cdc). Its limits are the
 specification's: every bit at most 700 ps at SS, and the bits of one pointer
 within 120 ps of each other at both corners.
 

@@ -49,7 +49,7 @@ arrival with extracted parasitics, counted from the ``core_clk`` pin of the
 level named. Insertion is the latest late arrival at any register or SRAM
 clock pin.
 
-.. list-table:: ``core_clk`` at the registers, run T30 (commit b1c7efa)
+.. list-table:: ``core_clk`` at the registers, run T30 (flow of commit 6429cdc)
    :header-rows: 1
 
    * - from
@@ -266,7 +266,7 @@ edges and on M4 along the west edge. Lane 0 takes the west half of the south
 edge and lane 1 the east half. The north edge carries ``tag_``, ``wr_``,
 ``chk_``, ``cfg_``, ``sts_`` and ``core_clk``, and the west edge
 ``core_rst_n``, ``scan_*`` and ``test_mode``. The ``lk_`` ports are not
-held to an edge by the floorplan. In run T30 (commit b1c7efa) 43 of the 64
+held to an edge by the floorplan. In run T30 (flow of commit 6429cdc) 43 of the 64
 ``lk_word`` pins lie on the north edge, 12 on the south edge and 9 on the
 west edge, and the other ``lk_`` pins on the north edge
 (``rob_chan/final.def``).
@@ -277,7 +277,7 @@ Partition outline and layers
 ``rob_chan`` is 131.76 x 65.88 um, a 2:1 rectangle with 236 rows of 2,400
 sites inside a 1.08 um margin. Its floorplan holds the synthesized cells and
 the scan swap at 56.1% of the core (``rob_chan/floorplan.log`` of run T30,
-commit b1c7efa). The top places the eight copies unturned at y = 1.92 um,
+commit 6429cdc). The top places the eight copies unturned at y = 1.92 um,
 channel 0 at the west:
 
 =========  ============  =========  ============
@@ -358,7 +358,7 @@ Rail currents follow from the power on the workload of the top's bench at
 the typical corner, whose supply is 0.70 V. The same current flows in VDD
 and in VSS.
 
-.. list-table:: Power and rail current, run T30 (commit b1c7efa)
+.. list-table:: Power and rail current, run T30 (flow of commit 6429cdc)
    :header-rows: 1
 
    * - level
@@ -396,7 +396,7 @@ top, APB                   1                    ``apb_clk``     76
 =========================  ===================  ==============  ==========
 
 The flop counts are those of ``rob_top/chains.txt`` and
-``rob_chan/chains.txt`` of run T30 (commit b1c7efa). A chain holds the
+``rob_chan/chains.txt`` of run T30 (flow of commit 6429cdc). A chain holds the
 registers of one functional clock, so that no chain crosses between clock
 trees. The first flops of the synchronizers stay plain flops and are in no
 chain.
