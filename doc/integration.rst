@@ -11,8 +11,8 @@ block and what it must keep. The behaviour at the ports is in the interface
 specification, the structure and its margins in the design plan, and every
 crossing between clocks in the note on clock-domain crossings.
 
-The figures below were read from the logs and reports of run T30 (commit
-b1c7efa), which built both levels from that commit. Each names the file of
+The figures below were read from the logs and reports of run T30, which
+built both levels with the flow of commit 6429cdc. Each names the file of
 that run, relative to its build folder, that it comes from.
 
 Clocks
