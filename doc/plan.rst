@@ -95,9 +95,11 @@ Elastic buffer depth
 ~~~~~~~~~~~~~~~~~~~~
 
 A burst slot of the buffer is taken when the first group of the burst is
-written and given back when the core side's read pointer, after the fourth
-beat is read, has crossed back to ``rclk``. At full rate and with the slowest
-synchronizer phase, that takes:
+written, and the lane writes it again when its write pointer comes round to
+it. No read pointer crosses back to ``rclk``, so nothing holds the lane back:
+the core side must have read the slot's fourth beat by then, and it flags an
+overflow when the occupancy it sees exceeds the buffer. At full rate and
+with the slowest synchronizer phase, a slot is in use for:
 
 ======================================================  ======
 step                                                    cycles
@@ -108,12 +110,11 @@ drift (a synchronized pointer holds for a cycle)        1
 lane-to-lane skew (the later lane)                      1
 wait for the channel's phase slot                       3
 four beats read, read pointer register                  4
-two-flop synchronizer back to ``rclk``, drift           3
-total                                                   20
+total                                                   17
 ======================================================  ======
 
 Bursts arrive at most one per 4 cycles on average, but two interleaved reads
-take their slots 2 cycles apart, so 20 cycles hold ``ceil(20/4) + 1 = 6``
+take their slots 2 cycles apart, so 17 cycles hold ``ceil(17/4) + 1 = 6``
 bursts. The floor is therefore 6 bursts, or 24 words, which is the top of the
 accepted range of 8 to 24. We set ``EB_DEPTH = 24``. A buffer of 16 words
 would lose a burst at full rate in the slowest phase, which the phase sweep
@@ -224,8 +225,8 @@ Each level muxes its own clocks to ``scan_clk`` under ``test_mode``
 ``apb_clk``). In the shift mode ``test_mode`` and ``scan_en`` are 1 by case
 analysis; in func both are 0.
 
-The crossings are the lane buffers (pointers both ways, the offset setting
-and the done flags), the lane reset synchronizers, the core reset into the
+The crossings are the lane buffers (the write pointer and the open flag
+into ``core_clk``, the buffer words, the offset setting and the done flags), the lane reset synchronizers, the core reset into the
 APB domain and the APB mailbox. Each pointer bit is bounded by
 ``set_max_delay`` 700 ps with the hold check cut.
 
@@ -276,8 +277,9 @@ them, so that the top's router meets each pin from above with no jog or
 pad of the partition's beside it (runs/r14).
 
 ``rob_top`` is 1,152.0 x 211.4 um (243,544 um2): eight partitions of
-131.76 um in one row along the south edge, channel 0 at the west, 9.98 um
-apart (at most 12 um), and above them the band, the SRAM row and the
+131.76 um in one row along the south edge, channel 0 at the west, about
+10 um apart (9.936 um, and 10.128 um at two gaps where a position snaps to
+the next site; at most 12 um), and above them the band, the SRAM row and the
 correction logic. The band is 68 um tall. It carries the pins of four
 partitions and eleven SRAMs for each half and the half's logic between them,
 and its horizontal layers overflowed at 40 and 56 um (runs/r08). Placement
