@@ -58,7 +58,7 @@ output_ns = [0.0, 5.0]
 [[extra_bench]]
 top = "rob_chan_tb"
 files = ["tb/rob_ref.sv", "tests/rob_chan_tb.sv"]
-plusargs = ["+test=lines", "+test=lines +seed=2", "+test=restart", "+test=scan_reset"]
+plusargs = ["+test=lines", "+test=lines +seed=2", "+test=restart", "+test=scan_reset", "+test=reset_sweep"]
 
 # CROSSINGS
 [[crossing]]

@@ -154,6 +154,13 @@ module rob_chan_tb;
   longint beat_cycle;
   bit     outputs_known;
 
+  // RESET SWEEP
+  bit     reset_edge;                  // core_rst_n was low at the last rising edge
+  longint last_mark;                   // latest lane edge with lane_rvalid high
+  bit     probe_grant;                 // grants and lookups in every reset cycle
+  bit [6:0] stale_slots [$];           // slots whose check words the last reset removed
+  string  fault;
+
   // MESSAGES
   function automatic void fail(string message);
     errors++;
@@ -218,8 +225,10 @@ module rob_chan_tb;
   assign lane_rdata = {lane_word[1], lane_word[0]};
   assign lane_rvalid = {lane_mark[1], lane_mark[0]};
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    reset_edge <= (core_rst_n !== 1'b1);
+  end
 
   // PHY MODEL
   function automatic void put_group(int lane, longint index, word_t group);
@@ -236,6 +245,8 @@ module rob_chan_tb;
     if (offset != 0)
       ring_word[lane][second] = (ring_word[lane][second] & high_mask) | ((group >> (8 * (8 - offset))) & ~high_mask);
     ring_mark[lane][first] = 1'b1;
+    if (index > last_mark)
+      last_mark = index;
   endfunction
 
   function automatic int group_position(int group);
@@ -280,7 +291,7 @@ module rob_chan_tb;
     tag_mask = $urandom;
   endtask
 
-  task automatic data_line();
+  task automatic data_line(int lead = -1);
     word_t words [8];
     bit [6:0] slot;
     beat_t beat;
@@ -299,19 +310,19 @@ module rob_chan_tb;
     end
     eccs.push_back(ecc);
     send_tag(1'b0, {49'd0, slot}, 8'h00);
-    send_burst(words, 12 + $urandom_range(0, 6));
+    send_burst(words, (lead < 0) ? 12 + $urandom_range(0, 6) : lead);
     lines_sent++;
   endtask
 
   // The check buffer holds 32 words, so a check tag waits until its words fit beside the
   // undrained ones, as the top's reservation does.
-  task automatic check_line();
+  task automatic check_line(int lead = -1, bit full = 0);
     word_t words [8];
     bit [55:0] slots;
     bit [7:0] mask;
     report_t report;
     mask = $urandom;
-    if ($urandom_range(0, 3) == 0)
+    if (full || $urandom_range(0, 3) == 0)
       mask = 8'hFF;
     while (outstanding_words + $countones(mask) > 24)
       @(negedge core_clk);
@@ -336,7 +347,7 @@ module rob_chan_tb;
     outstanding_words += $countones(mask);
     words_sent += $countones(mask);
     send_tag(1'b1, slots, mask);
-    send_burst(words, 12 + $urandom_range(0, 6));
+    send_burst(words, (lead < 0) ? 12 + $urandom_range(0, 6) : lead);
     lines_sent++;
   endtask
 
@@ -352,6 +363,20 @@ module rob_chan_tb;
   // OUTPUT CHECKS
   // Registered outputs are sampled at the falling edge. wr_slot, wr_ecc_slot and wr_ecc hold
   // between the cycles that load them, and that is checked as well.
+  function automatic void check_hold();
+    string where;
+    where = reset_edge ? " in reset" : "";
+    if (outputs_known) begin
+      if (wr_valid !== 1'b1 && (wr_slot !== wr_slot_q || wr_ecc_slot !== wr_slot_q))
+        fail($sformatf("wr_slot moved from %0d to %0d with no data beat%s", wr_slot_q, wr_slot, where));
+      if (wr_ecc_valid !== 1'b1 && wr_ecc !== wr_ecc_q)
+        fail($sformatf("wr_ecc moved from %h to %h with wr_ecc_valid low%s", wr_ecc_q, wr_ecc, where));
+    end
+    wr_slot_q = wr_slot;
+    wr_ecc_q = wr_ecc;
+    outputs_known = !$isunknown({wr_slot, wr_ecc});
+  endfunction
+
   function automatic void check_outputs();
     beat_t beat;
     ecc_t ecc;
@@ -389,15 +414,7 @@ module rob_chan_tb;
       if (wr_valid !== 1'b1)
         fail("wr_ecc_valid without a data beat");
     end
-    if (outputs_known) begin
-      if (wr_valid !== 1'b1 && (wr_slot !== wr_slot_q || wr_ecc_slot !== wr_slot_q))
-        fail($sformatf("wr_slot moved from %0d to %0d with no data beat", wr_slot_q, wr_slot));
-      if (wr_ecc_valid !== 1'b1 && wr_ecc !== wr_ecc_q)
-        fail($sformatf("wr_ecc moved from %h to %h with wr_ecc_valid low", wr_ecc_q, wr_ecc));
-    end
-    wr_slot_q = wr_slot;
-    wr_ecc_q = wr_ecc;
-    outputs_known = !$isunknown({wr_slot, wr_ecc});
+    check_hold();
 
     // lookup in the cycle before, against the entries held then
     if (lookup_q) begin
@@ -419,13 +436,16 @@ module rob_chan_tb;
 
     // drain: a grant in the cycle before shows the oldest undrained word
     if (grant_q) begin
-      if (chk_dvalid !== 1'b1)
+      oldest = -1;
+      foreach (entries[i])
+        if (oldest < 0 && entries[i].free_after < 0)
+          oldest = i;
+      if (oldest < 0 && probe_grant) begin
+        if (chk_dvalid !== 1'b0)
+          fail($sformatf("grant with no undrained word showed chk_dvalid %b", chk_dvalid));
+      end else if (chk_dvalid !== 1'b1)
         fail("grant with chk_pending high showed no word");
       else begin
-        oldest = -1;
-        foreach (entries[i])
-          if (oldest < 0 && entries[i].free_after < 0)
-            oldest = i;
         if (oldest < 0)
           fail("chk_dvalid with no word in the buffer");
         else begin
@@ -468,6 +488,30 @@ module rob_chan_tb;
       fail("sts_overflow with every burst read in time");
   endfunction
 
+  // Every control output is low from the first rising edge that samples core_rst_n low. The
+  // lines and check words in flight are lost, and their slots are looked up again to see that.
+  function automatic void check_quiet();
+    if ({wr_valid, wr_ecc_valid, chk_valid, chk_pending, chk_dvalid, lk_hit, tag_ready, sts_open, sts_drop, sts_overflow} !== '0)
+      fail($sformatf("in reset: wr_valid %b wr_ecc_valid %b chk_valid %b chk_pending %b chk_dvalid %b lk_hit %b tag_ready %b sts_open %b sts_drop %b sts_overflow %b",
+                     wr_valid, wr_ecc_valid, chk_valid, chk_pending, chk_dvalid, lk_hit, tag_ready, sts_open, sts_drop, sts_overflow));
+    check_hold();
+    foreach (entries[i])
+      if (entries[i].free_after < 0 || entries[i].free_after >= cycle)
+        stale_slots.push_back(entries[i].slot);
+    foreach (reports[i])
+      for (int j = 0; j < 2; j++)
+        if (reports[i].valid[j])
+          stale_slots.push_back(reports[i].slot[7*j +: 7]);
+    if (fault == "keep_state")
+      return;
+    beats.delete();
+    eccs.delete();
+    reports.delete();
+    pending_words.delete();
+    entries.delete();
+    outstanding_words = 0;
+  endfunction
+
   // Inputs for the next cycle, once the buffer model is brought up to date at the falling edge.
   function automatic void drive_inputs();
     grant_q = 1'b0;
@@ -477,6 +521,18 @@ module rob_chan_tb;
     lk_slot = $urandom;
     if (!checks_on)
       return;
+
+    // in reset and in the first cycle after it, a grant and a lookup of a lost word's slot
+    if (reset_edge && probe_grant) begin
+      chk_grant = 1'b1;
+      grant_q = 1'b1;
+      lk_valid = 1'b1;
+      if (stale_slots.size() > 0)
+        lk_slot = stale_slots[$urandom_range(0, stale_slots.size() - 1)];
+      lookup_q = 1'b1;
+      lookup_slot_q = lk_slot;
+      return;
+    end
     if (chk_pending === 1'b1 && $urandom_range(0, 99) < grant_pct) begin
       chk_grant = 1'b1;
       grant_q = 1'b1;
@@ -494,7 +550,10 @@ module rob_chan_tb;
     cfg_phase = ((cycle + 1) % 4 == 0);
     occupied[(cycle + RING - 4) % RING] = 1'b0;
     if (core_on) begin
-      check_outputs();
+      if (reset_edge)
+        check_quiet();
+      else
+        check_outputs();
       drive_inputs();
     end
     if (cycle > watchdog_cycles) begin
@@ -670,6 +729,71 @@ module rob_chan_tb;
       $display("INFO test mode: channel open %0d scan_clk cycles after the reset", waited);
   endtask
 
+  // The partition's reset at its minimum length, with its first edge in each of the 40 cycles
+  // after a data tag that follows a check tag, so that it meets the lanes' writes of both bursts,
+  // the pointer crossing, the line starts and the outputs. Eight earlier check words wait
+  // undrained in the buffer. A grant and a lookup of a lost slot go in with every reset cycle
+  // and with the first cycle after it, and an untagged burst on the lane pins spans the release
+  // of the lanes' reset.
+  task automatic test_reset_sweep();
+    longint opened;
+    longint released;
+    longint quiet_from;
+    word_t words [8];
+    int steps;
+    steps = 40;
+    lane_phase[0] = 3.0 * period / 8.0;
+    lane_phase[1] = 6.0 * period / 8.0;
+    for (int lane = 0; lane < 2; lane++)
+      lane_offset[lane] = $urandom_range(1, 7);
+    cfg_offset = {lane_offset[1][2:0], lane_offset[0][2:0]};
+    core_reset(48);
+    core_on = 1'b1;
+    checks_on = 1'b1;
+    probe_grant = 1'b1;
+    wait_open(cycle, "after the first reset", opened);
+
+    for (int step = 0; step < steps; step++) begin
+      // eight words left in the buffer
+      grant_pct = 0;
+      stale_slots.delete();
+      check_line(12, 1);
+      while (reports.size() != 0)
+        @(negedge core_clk);
+
+      // a check burst and a data burst interleaved on the lanes
+      check_line(12, 1);
+      data_line(12);
+      repeat (step) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_cycles(47);
+      for (int w = 0; w < 8; w++)
+        words[w] = {$urandom, $urandom};
+      send_burst(words, 3 + step % 6);
+      core_cycles(1);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      released = cycle;
+      quiet_from = (last_mark > released) ? last_mark : released;
+      wait_open(quiet_from, $sformatf("reset %0d cycles after the data tag", step + 1), opened);
+      if (stale_slots.size() == 0)
+        fail($sformatf("bench: reset %0d cycles after the data tag found no check word in the buffer", step + 1));
+
+      // traffic after the reset
+      grant_pct = 60;
+      data_line();
+      check_line();
+      data_line();
+      settle(400);
+      if (step % 10 == 0)
+        $display("INFO reset %0d cycles after the data tag: released in cycle %0d, lanes quiet from %0d, open in cycle %0d, %0d lost slots looked up",
+                 step + 1, released, quiet_from, opened, stale_slots.size());
+    end
+    if (drops_seen != drops_expected)
+      fail($sformatf("%0d drops seen, %0d expected, with untagged bursts only while the channel was closed", drops_seen, drops_expected));
+    $display("INFO %0d resets, %0d lines, %0d check words, %0d lookups found their word", steps, lines_sent, words_sent, lookups_hit);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
@@ -715,6 +839,11 @@ module rob_chan_tb;
     lookup_q = 1'b0;
     outputs_known = 1'b0;
     beat_cycle = 0;
+    reset_edge = 1'b1;
+    last_mark = 0;
+    probe_grant = 1'b0;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
     last_start = 0;
     for (int lane = 0; lane < 2; lane++) begin
       lane_phase[lane] = 0.5 * period;
@@ -740,6 +869,7 @@ module rob_chan_tb;
       "lines":      test_lines();
       "restart":    test_restart();
       "scan_reset": test_scan_reset();
+      "reset_sweep": test_reset_sweep();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
