@@ -40,6 +40,13 @@ what = "constant_output"
 names = ["axi0_rlast", "axi1_rlast"]
 reason = "a line is one 512-bit beat, so rlast is 1 on every beat (interface specification, R channels)"
 
+# The design's bench list holds twelve runs, the most it takes, so the reset runs added
+# after it stand here
+[[extra_bench]]
+top = "rob_tb"
+files = ["tb/rob_ref.sv", "tb/rob_tb.sv"]
+plusargs = ["+test=reset_first", "+test=reset_mailbox", "+test=reset_start", "+test=reset_start +both"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -232,6 +232,8 @@ module rob_tb;
   int      apb_low_cycles;
   realtime apb_done_at;                  // edge at which pready was last seen high
 
+  string   fault;                        // expectation deliberately made wrong, for the bad cases
+
   // MESSAGES
   function automatic void fail(string message);
     errors++;
@@ -849,6 +851,8 @@ module rob_tb;
     if ($isunknown(sched_alloc_ready) || $isunknown(sched_tag_dready) || $isunknown(sched_tag_cready) || $isunknown(sched_alloc_slot))
       fail("scheduler outputs unknown after reset");
 
+    if (cycle <= core_release + ((fault == "alloc_early") ? 5 : 3) && sched_alloc_ready !== 2'b00)
+      fail($sformatf("sched_alloc_ready %b %0d cycles after core reset, before its fifth edge", sched_alloc_ready, cycle - core_release));
     if (cycle == core_release + 5 && sched_alloc_ready !== 2'b11)
       fail($sformatf("sched_alloc_ready %b five cycles after core reset", sched_alloc_ready));
 
@@ -1016,6 +1020,15 @@ module rob_tb;
     core_rst_n = 1'b0;
     core_cycles(length);
     #($urandom_range(0, 900) / 1000.0 * period);
+    core_rst_n = 1'b1;
+  endtask
+
+  // exactly 48 core periods, asserted at a random point of the cycle
+  task automatic core_reset_minimum();
+    @(posedge core_clk);
+    #($urandom_range(50, 900) / 1000.0 * period);
+    core_rst_n = 1'b0;
+    #(48.0 * period);
     core_rst_n = 1'b1;
   endtask
 
@@ -2646,6 +2659,273 @@ module rob_tb;
     after_core_reset("after the read sweep", 0);
   endtask
 
+  // FIRST ACCESS AFTER EACH RESET
+  // The APB reset lasts exactly its minimum and ends at a falling edge of apb_clk. The setup
+  // phase is driven at that edge or up to three edges later, so that it is sampled in the first
+  // cycles after the reset ends, while the slave still leaves reset through its synchronizer.
+  // pready must stay low at the first two rising edges after the release, because the slave
+  // cannot see the release before then, and the access must then be served once.
+  task automatic apb_first_access(int delay, bit write, bit [11:0] addr, bit [31:0] wdata, bit [31:0] want, string where);
+    int edges;
+    bit [31:0] rdata;
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    apb_cycles(4);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (delay) @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : $urandom;
+    edges = delay;
+    forever begin
+      @(posedge apb_clk);
+      edges++;
+      if (apb_pready === 1'b1 && edges <= 2)
+        fail($sformatf("%s: apb_pready high at edge %0d after the APB reset ended", where, edges));
+      if (apb_pready === 1'b1 && apb_penable === 1'b1) begin
+        rdata = apb_prdata;
+        if (apb_pslverr !== 1'b0)
+          fail($sformatf("%s: pslverr %b", where, apb_pslverr));
+        else if (!write && rdata !== want)
+          fail($sformatf("%s: read %h, expected %h", where, rdata, want));
+        break;
+      end
+      if (edges > delay + 30) begin
+        fail($sformatf("%s: not served 30 cycles after its setup phase", where));
+        break;
+      end
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = $urandom;
+    apb_pwrite = $urandom;
+    if (write)
+      expect_reg(addr, want, {where, " read back"});
+  endtask
+
+  task automatic test_reset_first();
+    bit [31:0] offsets;
+    rob_line lines [$];
+    lanes_drifting(0.3);
+    power_up();
+    traffic_random();
+    set_offsets(1);
+    start_traffic();
+    offsets = {25'd0, lane_offset[11][2:0], 1'b0, lane_offset[10][2:0]};
+    if (fault == "first_read")
+      offsets = offsets ^ 32'h1;
+
+    // APB reset alone, in traffic, with the first access in each of the first four cycles
+    for (int delay = 0; delay < 4; delay++) begin
+      apb_first_access(delay, 1'b1, REG_DROP_CNT + 28, 32'h300 + delay, 32'h300 + delay,
+                       $sformatf("write with its setup phase %0d cycles after the APB reset", delay));
+      apb_first_access(delay, 1'b0, REG_CHAN_CFG + 20, 0, offsets,
+                       $sformatf("read of CHAN_CFG[5] with its setup phase %0d cycles after the APB reset", delay));
+      apb_first_access(delay, 1'b0, REG_ID, 0, 32'h524F4201,
+                       $sformatf("read of ID with its setup phase %0d cycles after the APB reset", delay));
+    end
+    apb_write(REG_DROP_CNT + 28, 0);
+    core_cycles(200);
+
+    // core reset alone at its minimum, with an allocation waiting on each half through the release
+    fork
+      core_reset_minimum();
+      begin
+        core_cycles(20);
+        for (int h = 0; h < 2; h++) begin
+          lines.push_back(make_line(h, 9 + h, 4 * h + 1));
+          alloc_queue[h].push_back(lines[h]);
+        end
+      end
+    join
+    after_core_reset("allocations waiting through a minimum core reset", 1);
+    wait_allocated(lines);
+    wait_released(lines, 600);
+    set_offsets(1);
+    start_traffic();
+    core_cycles(200);
+
+    // both resets together; the APB reset is the shorter, so an ID read starts in its first
+    // cycle while the core is still in reset
+    @(negedge apb_clk);
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(48.0 * period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        apb_rst_n = 1'b0;
+        #40.0;
+        apb_rst_n = 1'b1;
+      end
+    join_any
+    apb_first_access_now(REG_ID, 32'h524F4201, "read of ID at the end of both resets together");
+    after_core_reset("both resets together at their minimum", 1);
+    set_offsets(1);
+    start_traffic();
+    core_cycles(300);
+    drain(3000);
+    compare_registers("after the first accesses");
+  endtask
+
+  // A read whose setup phase is driven at once, at whatever point of apb_clk
+  task automatic apb_first_access_now(bit [11:0] addr, bit [31:0] want, string where);
+    int edges;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    edges = 0;
+    forever begin
+      @(posedge apb_clk);
+      edges++;
+      if (apb_pready === 1'b1 && edges <= 2)
+        fail($sformatf("%s: apb_pready high at edge %0d after the APB reset ended", where, edges));
+      if (apb_pready === 1'b1 && apb_penable === 1'b1) begin
+        if (apb_pslverr !== 1'b0 || apb_prdata !== want)
+          fail($sformatf("%s: read %h with pslverr %b, expected %h", where, apb_prdata, apb_pslverr, want));
+        break;
+      end
+      if (edges > 30) begin
+        fail($sformatf("%s: not served 30 cycles after its setup phase", where));
+        break;
+      end
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // CORE RESET IN EACH CYCLE OF A MAILBOX WRITE
+  // The core reset, alone and then together with the APB reset, is asserted in each core cycle
+  // from the setup phase of a write to its end, at exactly its minimum length (the APB reset
+  // too). After the resets the register must read 0, so a write that the core side had not
+  // done before the reset is never done after it.
+  task automatic test_reset_mailbox();
+    bit [31:0] value;
+    bit slverr;
+    bit done;
+    longint started;
+    longint length;
+    realtime fell_at;
+    realtime ahead;
+    int failed_writes;
+    int abandoned;
+    power_up();
+
+    @(negedge apb_clk);
+    started = cycle;
+    apb_write(REG_DROP_CNT + 28, 0);
+    length = cycle - started;
+    $display("INFO mailbox write takes %0d core cycles", length);
+
+    for (int both = 0; both < 2; both++) begin
+      failed_writes = 0;
+      abandoned = 0;
+      for (int k = 0; k < length; k++) begin
+        fork
+          apb_access(1'b1, REG_DROP_CNT + 28, 32'h400 + k, value, slverr, done);
+          begin
+            @(negedge apb_clk);
+            core_cycles(k);
+            #(0.3 * period);
+            fell_at = $realtime;
+            core_rst_n = 1'b0;
+            if (both)
+              apb_rst_n = 1'b0;
+            fork
+              begin
+                #(48.0 * period);
+                core_rst_n = 1'b1;
+              end
+              if (both) begin
+                #40.0;
+                apb_rst_n = 1'b1;
+              end
+            join
+          end
+        join
+        ahead = apb_done_at - fell_at;
+        if (!done && !both)
+          fail($sformatf("mailbox write with core reset %0d cycles in never completed", k));
+        else if (done && !both && ahead > 11.0 && !slverr)
+          fail($sformatf("mailbox write completed without pslverr %0.1f ns after core reset was asserted", ahead));
+        if (done && slverr)
+          failed_writes++;
+        if (!done)
+          abandoned++;
+
+        // the register after the resets, read once the APB side has seen the core reset end
+        apb_cycles(3);
+        if (both)
+          read_after_apb_reset(REG_DROP_CNT + 28, value);
+        else
+          apb_read(REG_DROP_CNT + 28, value);
+        if (value !== 0 && fault != "mailbox_kept")
+          fail($sformatf("DROP_CNT[7] reads %h after a core reset %0d cycles into a write%s", value, k, both ? ", with the APB reset" : ""));
+        else if (value !== 32'h400 + k && fault == "mailbox_kept")
+          fail($sformatf("DROP_CNT[7] reads %h after a core reset %0d cycles into a write, expected the write kept", value, k));
+      end
+      $display("INFO core reset in each of %0d cycles of a mailbox write%s: %0d writes ended with pslverr, %0d abandoned",
+               length, both ? " with the APB reset" : "", failed_writes, abandoned);
+    end
+    after_core_reset("after the mailbox sweep", 0);
+  endtask
+
+  // START STATE
+  // Every register begins from its start state (random under the simulator's two-state start),
+  // and the resets fall 0.05 ns in. Either both resets last exactly their minimum lengths, or
+  // the core reset does so alone with the APB side left in its start state, and the APB reset
+  // follows alone once the core is up.
+  task automatic test_reset_start();
+    bit both;
+    both = $test$plusargs("both");
+    lanes_drifting(0.3);
+    fork
+      begin
+        wait_until(0.05 + 48.0 * period);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    if (both) begin
+      wait_until(0.05 + 40.0);
+      apb_rst_n = 1'b1;
+      apb_first_access_now(REG_ID, (fault == "start_id") ? 32'h524F4200 : 32'h524F4201,
+                           "read of ID as both resets end from the start state");
+      after_core_reset("both resets from the start state", 1);
+    end else begin
+      wait (core_rst_n === 1'b1);
+      @(negedge core_clk);
+      tag_probe = 1'b1;
+      core_cycles(3);
+      @(negedge core_clk);
+      tag_probe = 1'b0;
+      wait_open(400);
+      apb_first_access(0, 1'b0, REG_ID, 0, (fault == "start_id") ? 32'h524F4200 : 32'h524F4201,
+                       "read of ID after the APB reset alone from the start state");
+      apb_first_access(0, 1'b1, REG_DROP_CNT + 28, 32'h55, 32'h55,
+                       "write of DROP_CNT[7] after the APB reset alone");
+      apb_write(REG_DROP_CNT + 28, 0);
+      expect_cleared("core reset alone from the start state");
+      expect_reg(REG_STATUS, 32'h0000_00FF, "STATUS after the core reset alone from the start state");
+    end
+    traffic_random();
+    set_offsets(1);
+    start_traffic();
+    core_cycles(400);
+    drain(3000);
+    compare_registers("after the start state");
+  endtask
+
   // SLOT REUSE
   // The old line's check word waits in channel 0 behind 31 words while all four channels of the
   // half drain round robin, and its line is picked from the word's report. The queue is full, so
@@ -2810,16 +3090,20 @@ module rob_tb;
       void'($urandom(seed));
     else
       seed = 0;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
     init_bench();
     // Power-up, before the first clock edge: both resets fall, and test_mode
     // bypasses every reset stage for a moment, so that each stage sees its
-    // reset fall whatever value its register starts with.
+    // reset fall whatever value its register starts with. The start-state test
+    // with the core reset alone leaves the APB side in its start state.
     core_rst_n = 1'b1;
     apb_rst_n = 1'b1;
     test_mode = 1'b1;
     #(0.05);
     core_rst_n = 1'b0;
-    apb_rst_n = 1'b0;
+    if (test_name != "reset_start" || $test$plusargs("both"))
+      apb_rst_n = 1'b0;
     #(0.05);
     test_mode = 1'b0;
     apb_phase = $urandom_range(0, 9999) / 1000.0;
@@ -2846,6 +3130,9 @@ module rob_tb;
       "reset_beat":   test_reset_beat();
       "reset_apb":    test_reset_apb();
       "slot_reuse":   test_slot_reuse();
+      "reset_first":  test_reset_first();
+      "reset_mailbox": test_reset_mailbox();
+      "reset_start":  test_reset_start();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (apb_reset_slverr > 0)
