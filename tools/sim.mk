@@ -53,3 +53,50 @@ check-slot-reuse: check-latency-files
 	grep -hE "^(BENCH|ERROR)" $(latency_dir)/slot_reuse.log | head -n 5; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(latency_dir)/slot_reuse.log; then \
 		echo "FAIL slot-reuse: see $(latency_dir)/slot_reuse.log"; exit 1; fi; echo "PASS slot-reuse"
+
+# RESETS FROM A RANDOM START
+# The top's start-state runs with every register of rob_top drawn at random, and two runs of the partition's
+# bench, whose first reset comes at the start, with rob_chan drawn at random. A run passes on BENCH PASS and
+# exit status 0, since a failed RTL assertion shows only in the status.
+RESET_DRAWS ?= 1 2 3
+reset_dir = $(BUILD)/checks/reset_start
+.PHONY: check-reset-start check-reset-faults reset-chan-files
+
+reset-chan-files:
+	mkdir -p $(reset_dir)
+	python3 -c 'import json; d = json.load(open("designs/rob_chan.json")); print("\n".join(["sim/ICGx1_ASAP7_75t_L.v"] + d["files"] + ["tb/rob_ref.sv", "tests/rob_chan_tb.sv"]))' >$(reset_dir)/chan.f
+
+# $(1) bench top, $(2) file list, $(3) two-state part, $(4) plusargs, $(5) log
+define reset_run
+	$(POPPY) sim -f $(2) --top $(1) $(poppy_options) $(if $(3),--two-state=random:$$draw --two-state-module $(3)) $(4) +period_ns=0.937 \
+		>$(5) 2>&1 && tail -n 1 $(5) | grep -q '^BENCH PASS$$'
+endef
+
+check-reset-start: check-latency-files reset-chan-files
+	status=0; for draw in $(RESET_DRAWS); do \
+		for args in "+test=reset_start" "+test=reset_start +both"; do \
+			log=$(reset_dir)/$$(echo "$$args" | tr -d '+' | tr ' ' ',')_draw$$draw.log; \
+			if $(call reset_run,rob_tb,$(latency_dir)/files.f,rob_top,$$args,$$log); then echo "PASS $$log"; \
+			else echo "FAIL $$log"; status=1; fi; \
+		done; \
+		for args in "+test=restart" "+test=lines"; do \
+			log=$(reset_dir)/chan_$$(echo "$$args" | tr -d '+' | tr ' ' ',')_draw$$draw.log; \
+			if $(call reset_run,rob_chan_tb,$(reset_dir)/chan.f,rob_chan,$$args,$$log); then echo "PASS $$log"; \
+			else echo "FAIL $$log"; status=1; fi; \
+		done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL reset from a random start"; exit 1; fi; echo "PASS reset from a random start"
+
+# BAD CASES OF THE RESET RUNS
+# Each case of tests/cases/reset_faults/cases.txt makes one expectation of a reset run wrong through +fault;
+# the run must end in BENCH FAIL with an error that matches the case's pattern.
+check-reset-faults: check-latency-files reset-chan-files
+	status=0; while IFS='|' read -r run pattern; do \
+		top=$${run%% *}; args=$${run#* }; files=$(latency_dir)/files.f; \
+		[ $$top = rob_chan_tb ] && files=$(reset_dir)/chan.f; \
+		log=$(reset_dir)/bad_$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
+		$(POPPY) sim -f $$files --top $$top $(poppy_options) $$args +period_ns=0.937 >$$log 2>&1; \
+		if grep -q '^BENCH FAIL' $$log && grep -qE "^ERROR cycle [0-9]+: $$pattern" $$log; then \
+			echo "PASS bad case $$args: $$(grep -m 1 -E "^ERROR cycle [0-9]+: $$pattern" $$log)"; \
+		else echo "FAIL bad case $$args: no error matching '$$pattern', see $$log"; status=1; fi; \
+	done <tests/cases/reset_faults/cases.txt; exit $$status
