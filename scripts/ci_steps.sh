@@ -35,6 +35,8 @@ step formal          make BUILD="$BUILD" check-formal
 step formal_bad      make BUILD="$BUILD" check-formal-bad
 step reset_x         make BUILD="$BUILD" check-reset-x
 step reset_x_bad     make BUILD="$BUILD" check-reset-x-bad
+step reset_start     make BUILD="$BUILD" check-reset-start
+step reset_faults    make BUILD="$BUILD" check-reset-faults
 step vt_util_bad     make BUILD="$BUILD" check-vt-util-bad
 step synth_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/synth.v"
 step place_chan      make BUILD="$BUILD" THREADS="$THREADS" "$BUILD/rob_chan/place.def"
