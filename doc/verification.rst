@@ -13,8 +13,12 @@ on each of them.
 Benches
 -------
 
-The top's bench runs twelve times. The timing and register rules it checks
-are those of the interface specification.
+The top's bench runs twelve times from the design's run list, which holds
+twelve at most, and three reset runs more (four with ``+both``) from the
+top's sign-off configuration, where they stand as an extra bench. The
+sign-off's bench check runs only the twelve. Its coverage check runs all of
+them, and its mutation check counts the extra bench too. The timing and
+register rules the bench checks are those of the interface specification.
 
 =====================================  ======================================================
 run                                    what it exercises
@@ -41,6 +45,15 @@ run                                    what it exercises
 ``test=reset_beat``                    core reset released in each beat of a burst
 ``test=reset_apb``                     APB reset in each cycle of a mailbox access, core reset
                                        in each part of a mailbox transfer
+``test=reset_first``                   APB resets in traffic with the first access in each of
+                                       the first four cycles after them, a core reset with an
+                                       allocation waiting through its end, both resets
+                                       together, all at exactly their minimum lengths
+``test=reset_mailbox``                 core reset, alone and with the APB reset, asserted in
+                                       each core cycle of a mailbox write
+``test=reset_start`` (and ``+both``)   from the start state, the core reset alone with the
+                                       APB side left unreset and then the APB reset alone, or
+                                       both together, at exactly their minimum lengths
 =====================================  ======================================================
 
 The partition's bench instantiates ``rob_chan`` alone and counts for the
@@ -59,17 +72,251 @@ run                                    what it exercises
                                        cycles after either restart
 ``test=scan_reset``                    a reset pulse on ``core_rst_n`` in test mode, with
                                        ``scan_clk`` as every clock; the channel must reopen
+``test=reset_sweep``                   a 48-cycle reset with its first edge in each of the 40
+                                       cycles after the tags of an interleaved check and data
+                                       burst, with eight words waiting in the check buffer, a
+                                       grant and a lookup of a lost slot in every reset cycle
+                                       and the first cycle after it, and an untagged burst
+                                       across the lanes' release; fails on the design (Reset
+                                       test map)
 =====================================  ======================================================
 
 Beyond the interface specification, the partition's bench holds ``wr_slot``
 and ``wr_ecc_slot`` to their value except in cycles with ``wr_valid`` high,
-and ``wr_ecc`` except in cycles with ``wr_ecc_valid`` high. These registers
-load only with their line, and a consumer may sample them in any cycle.
+and ``wr_ecc`` except in cycles with ``wr_ecc_valid`` high, in reset cycles
+too. These registers load only with their line, and a consumer may sample
+them in any cycle.
 
-Two further runs of the top's bench stay outside the sign-off, which takes
-twelve runs at most. ``make check-slot-reuse`` runs the case of a slot given
-out again while its old check word waits in a partition, and
-``make check-latency`` runs every sign-off run with the latency monitor.
+Two further runs of the top's bench stay outside the sign-off.
+``make check-slot-reuse`` runs the case of a slot given out again while its
+old check word waits in a partition, and ``make check-latency`` runs every
+run of the design's list with the latency monitor. ``make check-reset-start``
+runs the start-state runs with every register of ``rob_top`` drawn at random
+by the simulator's two-state start, three draws, and ``test=restart`` and
+``test=lines`` of the partition's bench with ``rob_chan`` drawn the same way.
+``make check-reset-faults`` runs each new reset run with one expectation made
+wrong through ``+fault`` (cases in ``tests/cases/reset_faults``) and passes
+only when each run fails with its case's error.
+
+Reset test map
+--------------
+
+The design has two reset pins. ``core_rst_n`` reaches every core register of
+the top through its synchronizer and two stages, each partition through its
+own ``core_rst_n`` pin, and each lane through the partition's reset
+synchronizer on the lane's ``rclk``. ``apb_rst_n`` reaches only the APB
+slave. A lane has no reset of its own (interface specification, Resets), so
+it is tested through the partition's reset. "Together" means both pins
+asserted at once. The minimum lengths are 48 ``core_clk`` cycles of 937 ps
+and 4 ``apb_clk`` cycles of 10 ns.
+
+Every run below has seed 0, and runs marked "partition" are those of the
+partition's bench. The last column gives what fails when the design gets the
+case wrong, by the bench's task or the start of its message.
+
+========================  ==============================  ======================================================
+case                      run                             fails on
+========================  ==============================  ======================================================
+alone: core               ``test=reset_core``             ``reset_step``: a scheduler ready or ``rvalid`` high
+                                                          from the fourth cycle of the reset; ``expect_cleared``
+                                                          after it; "APB write of CHAN_CFG[3] during core reset
+                                                          did not end with pslverr", the same for a read of
+                                                          ``CE_CNT[0]``; "ID during core reset reads"
+alone: APB                ``test=reset_apb``              "apb_pready not low during APB reset" from its third
+                                                          cycle; "APB reset in cycle k of a write left
+                                                          DROP_CNT[7] at" neither the old nor the new value;
+                                                          "CHAN_CFG[2] after APB reset"; the core traffic around
+                                                          it, each line compared with the model
+alone: partition          ``test=restart``,               "tag_ready 1 while the channel is closed"; "channel
+                          ``test=reset_sweep``            open N cycles after its lanes went quiet" under 64, or
+                          (partition)                     still closed after 200; "in reset:" for any control
+                                                          output high from the first edge that samples the reset
+alone: lane               none: a lane has no reset of    tested through the partition's reset; ``test=restart``
+                          its own                         (partition) stops each lane's ``rclk`` over it:
+                                                          "channel opens N cycles after lane 0 restarts but M
+                                                          after lane 1"
+mid-traffic: core         ``test=reset_core``,            as alone; each line released after the reset compared
+                          ``test=reset_beat`` (32         with the model, which drops the lines in flight;
+                          resets)                         "axiH_rvalid high during core reset" after its third
+                                                          cycle
+mid-traffic: APB          ``test=reset_apb``,             as alone, with a mailbox access in flight and the core
+                          ``test=reset_first``            traffic running
+mid-traffic: partition    ``test=reset_sweep``            "in reset:"; a ``wr_valid``, ``wr_ecc_valid`` or
+                          (partition)                     ``chk_valid`` of a lost line after the reset
+                                                          ("wr_valid with no data line expected" and the like);
+                                                          the lines after the reopening compared. Fails on the
+                                                          design, see below
+mid-traffic: lane         ``test=reset_beat``,            untagged bursts on every lane through the reset:
+                          ``test=reset_sweep``            "channel N opened M cycles after core reset, before
+                          (partition)                     its quiet time" (under 62 cycles after the last mark);
+                                                          ``DROP_CNT`` not 0 after the sweep
+mid-traffic: together     ``test=reset_core`` (core       as for each alone; "DROP_CNT[7] reads ... after a core
+                          traffic),                       reset ... with the APB reset"
+                          ``test=reset_mailbox`` (a
+                          write in flight)
+first cycle: core         ``test=reset_first``,           an allocation offered on each half through the
+                          ``test=reset_core`` (three      release: "sched_alloc_ready ... before its fifth edge"
+                          resets)                         (high up to three cycles after the release, in every
+                                                          run) and "five cycles after core reset"; tags offered
+                                                          in the first four cycles: "channel N tag ready high in
+                                                          cycle M after core reset"; the allocated lines
+                                                          released with their data. The APB write and read
+                                                          started at the release fail only on a wrong value
+                                                          without ``pslverr``
+first cycle: APB          ``test=reset_first``            setup phase at rising edge 1, 2, 3 or 4 after the
+                                                          release, for a write of ``DROP_CNT[7]`` and reads of
+                                                          ``CHAN_CFG[5]`` and ``ID``: "apb_pready high at edge N
+                                                          after the APB reset ended" for edge 1 or 2;
+                                                          ``pslverr``; a wrong read or read-back; "not served 30
+                                                          cycles after its setup phase"
+first cycle: partition    ``test=reset_sweep``            a grant and a lookup of a lost slot in every reset
+                          (partition)                     cycle and the first after it: "grant with no undrained
+                                                          word showed chk_dvalid", "lookup of slot N: lk_hit 1,
+                                                          expected 0"; ``tag_ready`` high before the channel
+                                                          opens
+first cycle: lane         ``test=reset_beat``,            marks in the lanes' first cycles after their
+                          ``test=reset_sweep``            synchronizers release (in the partition's run an
+                          (partition)                     untagged burst starting 2 to 7 cycles after the reset
+                                                          ends): the quiet-time checks above; "N drops seen, M
+                                                          expected"
+first cycle: together     ``test=reset_first``,           an ``ID`` read with its setup phase at the end of the
+                          ``test=reset_start +both``      APB reset, while the core is in reset: ``apb_pready``
+                                                          at edge 1 or 2, ``pslverr`` or a wrong value; then the
+                                                          core's first-cycle checks
+minimum: core alone       ``test=reset_first``,           as alone and first cycle
+                          ``test=reset_mailbox`` (48.0
+                          periods); ``test=reset_core``
+                          (48 rising edges in 47.1 to
+                          48.9 periods)
+minimum: APB alone        ``test=reset_apb``,             as alone and first cycle
+                          ``test=reset_first`` (4.0
+                          periods, falling edge to
+                          falling edge)
+minimum: together         ``test=reset_first``,           as above; for ``check-reset-x``, "FAIL <output>: X or
+                          ``test=reset_mailbox``,         Z" on a control output in the 300 ``core_clk`` and 30
+                          ``test=reset_start +both``      ``apb_clk`` cycles after the release
+                          (48.0 periods and 40 ns from
+                          one instant); ``make
+                          check-reset-x`` (48.1 periods
+                          and 45.1 ns)
+minimum: partition        ``test=restart``,               as alone; the lanes' synchronizers see the reset at
+                          ``test=reset_sweep`` (48.0      that length
+                          periods), ``test=lines``
+                          (48.5), all partition
+random start: core        ``test=reset_start``, ``make    the core's first-cycle checks with the APB side still
+                          check-reset-start``             unreset; then ``expect_cleared``, ``STATUS`` and the
+                                                          traffic compared
+random start: APB         ``test=reset_start``, ``make    an ``ID`` read and a ``DROP_CNT[7]`` write with their
+                          check-reset-start``             setup phases at the end of the APB reset, as in the
+                                                          first-cycle row
+random start: together    ``test=reset_start +both``,     as above
+                          ``make check-reset-start``,
+                          ``make check-reset-x`` (from
+                          X)
+random start: partition   ``make check-reset-start``:     their checks, after a first reset of 48.5 periods from
+and lanes                 ``test=restart`` and            the random start
+                          ``test=lines`` (partition)
+each cycle: APB           ``test=reset_apb``              the APB reset in each ``apb_clk`` cycle of a mailbox
+                                                          write and of a read: as alone
+each cycle: core          ``test=reset_mailbox``;         the core reset in each of 75 ``core_clk`` cycles of a
+                          ``test=reset_apb``              write: "never completed", "completed without pslverr"
+                                                          more than an ``apb_clk`` cycle after the reset fell,
+                                                          "DROP_CNT[7] reads ... after a core reset" (a write
+                                                          done after the reset); in a read, each of the 21
+                                                          cycles before its last 7 and every fifth cycle before
+                                                          them: a wrong value without ``pslverr``
+each cycle: partition     ``test=reset_sweep``            the partition's reset with its first edge in each of
+and lanes                 (partition),                    the 40 cycles after a data tag, through the lanes'
+                          ``test=reset_beat``             writes, the pointer crossing and the outputs; the
+                                                          top's release at 32 points a quarter period apart
+                                                          across a burst: as mid-traffic
+each cycle: together      ``test=reset_mailbox``          both resets in each ``core_clk`` cycle of a write:
+                                                          "DROP_CNT[7] reads ...", "first access after an APB
+                                                          reset ... ended with pslverr"
+========================  ==============================  ======================================================
+
+Each case of ``make check-reset-faults`` ended in BENCH FAIL with the error
+it names; the first error of each was::
+
+    ERROR cycle 1072: read of CHAN_CFG[5] with its setup phase 0 cycles after the APB reset: read 00000001, expected 00000000
+    ERROR cycle 65: sched_alloc_ready 11 5 cycles after core reset, before its fifth edge
+    ERROR cycle 373: DROP_CNT[7] reads 00000000 after a core reset 0 cycles into a write, expected the write kept
+    ERROR cycle 207: read of ID after the APB reset alone from the start state: read 524f4201, expected 524f4200
+    ERROR cycle 79: read of ID as both resets end from the start state: read 524f4201 with pslverr 0, expected 524f4200
+    ERROR cycle 211: lookup of slot 6: lk_hit 0, expected 1
+
+Listed miss
+~~~~~~~~~~~
+
+The partition's ``test=reset_sweep`` fails on the design as it stands. It
+stays in the partition's sign-off configuration, and ``signoff/pending``
+lists ``rob_chan:coverage`` and ``rob_chan:mutants``, because the sign-off
+stops both checks on a run that fails. Every check of the interface
+specification in the run passes. Two of its 40 resets break the bench's own
+rule that ``wr_slot`` and ``wr_ecc`` hold outside their valid cycles::
+
+    ERROR cycle 6137: wr_slot moved from 16 to 50 with no data beat in reset
+    ERROR cycle 6856: wr_ecc moved from 526d4f9affb24091 to fbdcb4964460fb71 with wr_ecc_valid low in reset
+
+The reset whose first edge comes 28 cycles after the data tag meets beat 0
+of the line, and the one 31 cycles after it meets beat 3. In
+``rob_chan_out`` the reset clears ``wr_valid`` and ``wr_ecc_valid``, but
+``line_slot_q`` and ``ecc_q`` load on ``data_beat``, which the reset does
+not gate, so they take the lost line's slot and check word. The top's halves are in reset in the same cycle, so no
+consumer there uses them. Either the rule gets an exception for reset
+cycles, or the two loads are gated by the reset. The sign-off's coverage run
+in Verilator failed with the same two errors (cycles 6161 and 6880).
+
+Weaknesses
+~~~~~~~~~~
+
+These were found in the runs that existed before the map and are left as
+they are:
+
+* ``test=reset_core`` releases ``apb_rst_n`` in its minimum APB reset and in
+  "both resets together" at the fourth rising edge of ``apb_clk``, in the
+  same time step, so the reset lasts 3 to 4 periods and its release races
+  that edge. ``sweep_read_reset`` and the APB accesses inside a core reset
+  release ``core_rst_n`` at a ``core_clk`` edge in the same way, and the
+  first two steps of ``test=reset_beat`` last 47.7 and 47.95 periods, the
+  first released at an edge. The new runs keep exact lengths and release
+  between edges.
+* ``reset_step`` holds the scheduler readies and ``rvalid`` low only from the
+  fourth cycle of a core reset, and ``port_step`` takes a beat up to three
+  cycles in, although the stages assert at once and the output registers
+  reset at the first ``core_clk`` edge of the reset (a probe found them all
+  low after that edge in the 43 core resets of ``test=reset_core``,
+  ``test=reset_beat`` and ``test=reset_first``).
+* The APB access that ``after_core_reset`` starts at the end of a core reset
+  passes with ``pslverr``, or with a read of 0 or of the written value, so it
+  shows little beyond completion. The APB side sees the release two
+  ``apb_clk`` cycles late, and the interface specification does not say what
+  such an access returns.
+* The first access after an APB reset had its setup phase at the second
+  rising edge after the release, the core reset stepped through a mailbox
+  write every 8 core cycles, and nothing held ``sched_alloc_ready`` low before
+  the fifth edge. ``test=reset_first``, ``test=reset_mailbox`` and
+  ``reset_step`` cover these now.
+* In a trial of ``test=reset_start`` without the power-up pulse on
+  ``test_mode``, from a two-state random start, the RTL's assertions failed
+  at the first ``core_clk`` edge (218 failures in four draws of both
+  variants, all at 937 ps). A reset stage whose input starts low keeps a
+  random 1 until that edge, because the RTL models its clear on the falling
+  edge only, and the partitions and halves behind it see no reset there. A
+  flop's clear acts on the level, so this is an effect of the model, and the
+  start-state runs keep the pulse, as every run does.
+
+We ran the sign-off's coverage check on both levels with the new runs. At
+the top the four new runs passed in its Verilator build (1.9 s for
+``test=reset_first``, 5.1 s for ``test=reset_mailbox`` and 1.2 s for each
+start-state run), and coverage stays at 99.8% of lines and 98.9% of
+branches. The partition's check is open on the listed miss, with its other
+runs passing.
+
+Not run: the sign-off's mutation and gate-level checks, and any whole
+sign-off run. The random start was run only under the simulator's two-state
+start; the sign-off's own runs start the RTL from the initial values of its
+Verilator build.
 
 Proofs
 ------
