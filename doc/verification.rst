@@ -87,7 +87,7 @@ and ``wr_ecc`` except in cycles with ``wr_ecc_valid`` high, in reset cycles
 too. These registers load only with their line, and a consumer may sample
 them in any cycle.
 
-Two further runs of the top's bench stay outside the sign-off.
+The project's own checks run the benches further, outside the sign-off.
 ``make check-slot-reuse`` runs the case of a slot given out again while its
 old check word waits in a partition, and ``make check-latency`` runs every
 run of the design's list with the latency monitor. ``make check-reset-start``
@@ -306,8 +306,10 @@ they are:
   flop's clear acts on the level, so this is an effect of the model, and the
   start-state runs keep the pulse, as every run does.
 
-We ran the sign-off's coverage check on both levels with the new runs. At
-the top the four new runs passed in its Verilator build (1.9 s for
+The sign-off's bench check passed on both levels with the stricter
+``reset_step`` (the twelve runs took 36.4 s of simulation at the top, on a
+loaded machine). We ran its coverage check on both levels with the new runs.
+At the top the four new runs passed in its Verilator build (1.9 s for
 ``test=reset_first``, 5.1 s for ``test=reset_mailbox`` and 1.2 s for each
 start-state run), and coverage stays at 99.8% of lines and 98.9% of
 branches. The partition's check is open on the listed miss, with its other
