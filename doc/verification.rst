@@ -245,27 +245,30 @@ it names; the first error of each was::
     ERROR cycle 79: read of ID as both resets end from the start state: read 524f4201 with pslverr 0, expected 524f4200
     ERROR cycle 211: lookup of slot 6: lk_hit 0, expected 1
 
-Listed miss
-~~~~~~~~~~~
+Listed miss, and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's ``test=reset_sweep`` fails on the design as it stands. It
-stays in the partition's sign-off configuration, and ``signoff/pending``
-lists ``rob_chan:coverage`` and ``rob_chan:mutants``, because the sign-off
-stops both checks on a run that fails. Every check of the interface
-specification in the run passes. Two of its 40 resets break the bench's own
-rule that ``wr_slot`` and ``wr_ecc`` hold outside their valid cycles::
+The partition's ``test=reset_sweep`` failed on the RTL as it was frozen.
+Every check of the interface specification in the run passed, but two of
+its 40 resets broke the bench's own rule that ``wr_slot`` and ``wr_ecc``
+hold outside their valid cycles::
 
     ERROR cycle 6137: wr_slot moved from 16 to 50 with no data beat in reset
     ERROR cycle 6856: wr_ecc moved from 526d4f9affb24091 to fbdcb4964460fb71 with wr_ecc_valid low in reset
 
 The reset whose first edge comes 28 cycles after the data tag meets beat 0
 of the line, and the one 31 cycles after it meets beat 3. In
-``rob_chan_out`` the reset clears ``wr_valid`` and ``wr_ecc_valid``, but
-``line_slot_q`` and ``ecc_q`` load on ``data_beat``, which the reset does
-not gate, so they take the lost line's slot and check word. The top's halves are in reset in the same cycle, so no
-consumer there uses them. Either the rule gets an exception for reset
-cycles, or the two loads are gated by the reset. The sign-off's coverage run
-in Verilator failed with the same two errors (cycles 6161 and 6880).
+``rob_chan_out`` the reset cleared ``wr_valid`` and ``wr_ecc_valid``, but
+``line_slot_q`` and ``ecc_q`` loaded on ``data_beat``, which the reset did
+not gate, so they took the lost line's slot and check word. The sign-off's
+coverage run in Verilator failed with the same two errors (cycles 6161 and
+6880), and stopped the partition's coverage and mutation checks.
+
+The two loads are now gated by the reset, as ``wr_valid`` is, so a beat that
+meets the reset edge leaves the slot and the check word as they were. With
+that change the run passes in the simulator, and so do the partition's other
+four runs and the top's twelve. The sign-off's runs of both levels on the
+changed RTL are still to come.
 
 Weaknesses
 ~~~~~~~~~~
@@ -312,7 +315,7 @@ loaded machine). We ran its coverage check on both levels with the new runs.
 At the top the four new runs passed in its Verilator build (1.9 s for
 ``test=reset_first``, 5.1 s for ``test=reset_mailbox`` and 1.2 s for each
 start-state run), and coverage stays at 99.8% of lines and 98.9% of
-branches. The partition's check is open on the listed miss, with its other
+branches. The partition's check was open on the listed miss, with its other
 runs passing.
 
 Not run: the sign-off's mutation and gate-level checks, and any whole

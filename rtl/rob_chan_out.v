@@ -88,11 +88,12 @@ module rob_chan_out (
       beat_out_q <= beat_index_q;
       data_q     <= beat_data_q;
     end
-    if (data_beat) begin
+    // A beat that meets the reset edge is dropped, as wr_valid drops it, so the slot and check word hold.
+    if (data_beat & rst_n) begin
       line_slot_q <= line_slot[6:0];
       ecc_part_q  <= {lane1_check, lane0_check, ecc_part_q[47:16]};
     end
-    if (data_beat & (beat_index_q == 2'd3)) begin
+    if (data_beat & rst_n & (beat_index_q == 2'd3)) begin
       ecc_q <= {lane1_check, lane0_check, ecc_part_q};
     end
   end
