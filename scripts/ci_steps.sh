@@ -48,6 +48,8 @@ own_sims() {
     step formal_bad      make BUILD="$BUILD" check-formal-bad
     step reset_x         make BUILD="$BUILD" check-reset-x
     step reset_x_bad     make BUILD="$BUILD" check-reset-x-bad
+    step reset_start     make BUILD="$BUILD" check-reset-start
+    step reset_faults    make BUILD="$BUILD" check-reset-faults
     step vt_util_bad     make BUILD="$BUILD" check-vt-util-bad
 }
 
@@ -79,4 +81,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed in $(((SECONDS - start_all) / 60)) min"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 20 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
