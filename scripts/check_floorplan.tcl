@@ -14,7 +14,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # taps, port buffers and placement repair add up to about 4 points on top.
 set limits {
   rob_chan {utilization {53 61} layers M1-M6 chains 3
-            north {tag_* wr_* chk_* cfg_* sts_* core_clk} south {lane_* rclk*} west {core_rst_n scan_* test_mode}}
+            north {tag_* wr_* chk_* lk_* cfg_* sts_* core_clk} south {lane_* rclk*} west {core_rst_n scan_* test_mode}}
   rob_top  {utilization {10 60} layers M1-M7 chains 2
             north {sched_* axi0_* axi1_* core_clk} south {lane_* rclk*} west {apb_* core_rst_n scan_* test_mode}}
 }

@@ -85,7 +85,7 @@ proc port_names {patterns} {
   }
   return $names
 }
-set_io_pin_constraint -pin_names [port_names {tag_* wr_* chk_* cfg_* sts_*}] -region top:*
+set_io_pin_constraint -pin_names [port_names {tag_* wr_* chk_* lk_* cfg_* sts_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {core_rst_n scan_* test_mode}] -region left:*
 # Pins of 0.5 um: the partition's router meets them below the edge band that route.tcl keeps clear, and
 # the top's router meets them from above within it.
