@@ -187,9 +187,9 @@ derates.
      - 0 to 5 ns
      - 0 to 5 ns
    * - scan
-     - ``scan_in[n]``
-     - chain *n*'s clock
-     - 0 to 420 ps, and 0 to 5 ns for chain 1
+     - ``scan_in[n]``, ``scan_out[n]``
+     - none
+     - not timed
      - not timed
    * - resets
      - ``core_rst_n``, ``apb_rst_n``
@@ -203,7 +203,10 @@ derates.
      -
 
 In the shift mode every port of both levels has 0 to 5 ns against
-``scan_clk``, and ``test_mode`` and ``scan_en`` are held at 1.
+``scan_clk``, and ``test_mode`` and ``scan_en`` are held at 1. The scan
+ports of the top carry nothing in the functional mode and are not timed
+there: with ``scan_en`` at 0 no scan flop selects its scan input, and
+nothing samples a scan output.
 
 The partition's budgets are derived from the top's in the design plan (Port
 budgets of the partition). They are listed here because the top's

@@ -256,7 +256,11 @@ setting. Flat timing across both levels checks the
 split.
 
 In the shift mode every port of both levels is budgeted at half the scan
-period (5 ns).
+period (5 ns). The top's scan ports have no functional budget, because they
+carry nothing in the functional mode: with ``scan_en`` at 0 no scan flop
+selects SI, and nothing samples a scan output. The functional SDC gives each
+scan output a zero output delay only because every output needs one, and
+takes the scan outputs out of the timing.
 
 Floorplan
 ---------

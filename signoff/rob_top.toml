@@ -28,12 +28,6 @@ lef = "build/rob_chan/rob_chan.lef"
 gds = "build/rob_chan/final.gds"
 lib = { slow = "build/rob_chan/rob_chan_slow.lib", typical = "build/rob_chan/rob_chan_typical.lib", fast = "build/rob_chan/rob_chan_fast.lib" }
 
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.47]
-
 # Every R beat carries a whole line, so each is the last of its burst
 [[allow]]
 what = "constant_output"

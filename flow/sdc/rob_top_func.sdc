@@ -63,8 +63,10 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN PORTS
-# Each chain is timed against its own clock: chains 0 and 1 are the top's
-# core_clk and apb_clk chains, chain 2 + 3c + i is chain i of u_chan_c.
+# Scan ports carry nothing in this mode, so they have no functional budget and
+# the shift mode times them. Each scan output still takes an output delay
+# against its chain's clock, as every output must, and is then taken out of
+# the timing below; the scan inputs reach only SI pins, whose arcs are off.
 set chain_clocks {core_clk apb_clk}
 for {set channel 0} {$channel < 8} {incr channel} {
     lappend chain_clocks core_clk rclk_[expr {2 * $channel}] rclk_[expr {2 * $channel + 1}]
@@ -72,10 +74,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
 set chain 0
 foreach clock $chain_clocks {
     set chain_clock [at_mean_arrival $clock]
-    set budget [expr {$clock eq "apb_clk" ? {5000 5000} : {420 470}}]
-    set_input_delay {*}$chain_clock -max [lindex $budget 0] [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_clock -max [lindex $budget 1] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -max 0 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
     incr chain
 }
