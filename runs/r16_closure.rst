@@ -192,3 +192,28 @@ CI runs its 20 steps in five chains side by side (scripts/ci_steps.sh).
 A first try put the top's early run beside the partition's placed views,
 which it reads, and it failed on 1,776 unconstrained endpoints; it now
 follows them.
+
+Findings from the integration notes
+-----------------------------------
+
+Writing the integration notes from T30's reports turned up these points.
+Each is stated in the notes as the layout has it.
+
+* The partition's floorplan holds ``tag_``, ``wr_``, ``chk_``, ``cfg_`` and
+  ``sts_`` to the north edge, but not ``lk_``, which the plan lists with
+  them. In T30, 12 ``lk_word`` pins lie on the south edge and 9 on the west
+  edge, and the floorplan check did not test the ``lk_`` ports.
+* The plan's buffer-depth table counted a read pointer crossing back to
+  ``rclk``, which the RTL does not have: a slot is written again when the
+  write pointer comes round, and the core side flags an overflow. Without
+  that row a slot is in use for 17 cycles, and the floor stays at 6 bursts.
+  The plan is corrected.
+* The partitions stand 9.936 um apart, and 10.128 um at two gaps, where the
+  plan gave 9.98 um. The plan is corrected.
+* The top's functional SDC gives ``core_rst_n`` and ``apb_rst_n`` no input
+  delay, so their 700 ps bound counts from the pin.
+* The finish stage's drop analysis gives each partition a fixed 14.19 mW,
+  the partition's power on the workload in its own run, which must be
+  changed by hand when the partition changes.
+* The partition's SDC comment gives about 1 mm of wire between the levels,
+  where the plan gives about 500 um.
