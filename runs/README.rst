@@ -43,6 +43,8 @@ T26     32e3290   rob_top   extracted   +15.0       0            +31.0   0      
 T27     9a45b63   rob_top   extracted   +27.3       0            +26.9   n/r       0       n/r
 T28     065e539   rob_top   extracted   +13.1       0            +27.2   1         0       n/r
 T30     6429cdc   rob_top   extracted   +28.0       0            +27.1   1         0       89,350
+C6      403857a   rob_chan  extracted   +15.4       0            +11.9   0         0       n/r
+T32     403857a   rob_top   extracted   +23.4       0            +34.3   0         0       n/r
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -70,7 +72,10 @@ on the scheduler inputs and is what the flow builds from commit 32e3290 on.
 T27 takes the partition's abstract with its supply straps in pieces, T28
 the ECO's shift-mode views with scan_clk arcs on every output, and T30 the
 ECO's resize after its hold repair and the rready inputs' shift-mode hold
-margin; T30 is what the flow builds from commit 6429cdc on (runs/r16).
+margin; T30 is what the flow built from commit 6429cdc on (runs/r16). C6
+is the partition with its reset-gated output registers and its lk_ ports on
+the north edge, and T32 the top on C6 with its scan ports out of the
+functional timing; they are what the flow builds from commit 403857a on.
 C4's area is the sign-off run's cell area; T20 to T28 were not read for
 area, and T30's is the placer's figure before the clock tree.
 
