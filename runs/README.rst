@@ -73,7 +73,7 @@ T27 takes the partition's abstract with its supply straps in pieces, T28
 the ECO's shift-mode views with scan_clk arcs on every output, and T30 the
 ECO's resize after its hold repair and the rready inputs' shift-mode hold
 margin; T30 is what the flow built from commit 6429cdc on (runs/r16). C6
-is the partition with its reset-gated output registers and its lk_ ports on
+is the partition with its reset-gated output registers and its ``lk_`` ports on
 the north edge, and T32 the top on C6 with its scan ports out of the
 functional timing; they are what the flow builds from commit 403857a on.
 C4's area is the sign-off run's cell area; T20 to T28 were not read for
