@@ -267,12 +267,11 @@ byte-lane order: DQ 0 to 3 with their eight beats each, then
 The partition's pins are 0.5 um long, on M5 along the north and south
 edges and on M4 along the west edge. Lane 0 takes the west half of the south
 edge and lane 1 the east half. The north edge carries ``tag_``, ``wr_``,
-``chk_``, ``cfg_``, ``sts_`` and ``core_clk``, and the west edge
-``core_rst_n``, ``scan_*`` and ``test_mode``. The ``lk_`` ports are not
-held to an edge by the floorplan. In run T30 (flow of commit 6429cdc) 43 of the 64
-``lk_word`` pins lie on the north edge, 12 on the south edge and 9 on the
-west edge, and the other ``lk_`` pins on the north edge
-(``rob_chan/final.def``).
+``chk_``, ``lk_``, ``cfg_``, ``sts_`` and ``core_clk``, and the west edge
+``core_rst_n``, ``scan_*`` and ``test_mode``. In run T30 the ``lk_`` ports
+were not yet held to an edge, and 12 of the 64 ``lk_word`` pins lay on the
+south edge and 9 on the west edge (``rob_chan/final.def``); from run C6 on
+every ``lk_`` pin is on the north edge.
 
 Partition outline and layers
 ----------------------------
