@@ -9,7 +9,7 @@ rob_chan,exceptions,16
 rob_chan,hold_slack_ns,0.002754
 rob_chan,max_delays_ns,0.7
 rob_chan,period_ns,0.937
-rob_chan,power_mw,14.1858
+rob_chan,power_mw,13.8356
 rob_chan,setup_slack_ns,0.024186
 rob_chan,synth_cells,24091
 rob_chan,timed_endpoints,24146
