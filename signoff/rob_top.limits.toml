@@ -71,6 +71,7 @@ output_ns = [0.0, 5.0]
 
 [limits]
 ir_drop_pct = 2.5             # this level's share of 3% per rail
+typical_view_derate_percent = 40   # the kit's own flops are 1.40 to 1.51 times slower at SS than at TT
 
 [routing]
 top_layer = "M7"
