@@ -23,7 +23,6 @@ name                      value    meaning
 ``SLOTS``                 128      queue slots a half
 ``IDS``                   64       AXI IDs (``rid`` is 6 bits)
 ``TAGQ_DEPTH``            20       tag queue entries a channel
-``CHK_RESERVE``           16       check words a channel may hold reserved
 ``CHK_DEPTH``             32       check buffer words a channel
 ``QUIET_CYCLES``          64       ``lane_rvalid`` low time that opens a lane
 ========================  =======  ==========================================
@@ -58,7 +57,8 @@ beats *o* to 7 of one lane word and beats 0 to *o-1* of the next lane word.
 ``lane_rvalid`` is high in exactly the cycles whose word holds the first beat
 of a group, so four cycles a burst. The next word after each marked word must
 carry the group's remaining beats whether or not it is marked itself; the
-block always samples it.
+block always samples it. The two lanes of a channel deliver each burst at
+most one lane cycle apart.
 
 The block takes group positions from the 4-cycle rule alone: a marked pair of
 cycles is the second half of a burst when a first half started 4 cycles
@@ -99,10 +99,11 @@ port                      width  dir  meaning
 
 A data tag uses slot field 0 (bits ``[56c+6:56c]``) and ignores the mask. A
 check tag names in slot field *j* the slot whose check word is word *j* of the
-check burst, for each *j* with mask bit *j* set. The scheduler sends a check
-burst's tag as soon as any of its lines is allocated, with mask bits only for
-those lines, and reads the burst again for lines allocated later: waiting for
-a whole group of eight can hold a full queue for ever. A line read twice takes
+check burst, for each *j* with mask bit *j* set. A scheduler may hold a
+check tag for more lines of its group only while its allocations are being
+accepted; otherwise it sends the tag with mask bits for the lines allocated so
+far and reads the burst again for later lines: waiting for a whole group of
+eight can hold a full queue for ever. A line read twice takes
 two slots, and each slot's check word is named by its own check tag.
 
 Allocation. A request is accepted in a cycle where ``sched_alloc_valid`` and
@@ -116,9 +117,9 @@ ready of its kind is high. The scheduler sends one tag for every burst that it
 commands on that channel, in command order, before the burst's first beat can
 reach the lane pins. ``sched_tag_dready`` is high while the channel is open
 and its tag queue has room for the tags that can still be in flight.
-``sched_tag_cready`` also needs 8 free words of the channel's check
-reservation (``CHK_RESERVE``, see Received check words). The two readies are independent, so a full
-reservation never holds up data tags.
+``sched_tag_cready`` also needs the channel's reservation to be at most
+``CHK_DEPTH`` - 8 (see Received check words). The two readies are
+independent, so a full reservation never holds up data tags.
 
 Read data (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +343,8 @@ data as read, with single-bit errors of its other words corrected. The
 counters count lines, not words: a line with single-bit errors in several words
 counts once in ``CE_CNT``, and a poisoned line counts once in ``UE_CNT`` and
 not in ``CE_CNT``. The first erroneous line after the log is cleared is logged
-(``ERR_LOG``).
+(``ERR_LOG``). For a poisoned line whose corrected word comes before its
+uncorrectable one, ``ERR_LOG0`` gives the corrected word.
 
 Outcomes where requests meet
 ----------------------------
@@ -391,15 +393,17 @@ Registers
 ---------
 
 Addresses are byte addresses; every register is 32 bits, and an unlisted
-address reads 0 and ignores writes. All registers but ``ID`` live in the core
+address reads 0 and ignores writes. Bits outside the listed fields read 0 and
+ignore writes. All registers but ``ID`` live in the core
 domain and are reached through the APB mailbox.
 
 ========  ==============  ====  ==========================================================
 address   name            type  fields
 ========  ==============  ====  ==========================================================
 0x000     ID              RO    ``0x524F4201``
-0x004     STATUS          RO    [7:0] channel open, [15:8] lane buffer overflow seen
-                                (sticky, cleared by core reset)
+0x004     STATUS          RO    [7:0] bit *c*: channel *c* open, [15:8] bit 8+*c*: a
+                                lane buffer of channel *c* overflowed (sticky, cleared
+                                by core reset)
 0x010+4c  CHAN_CFG[c]     RW    [2:0] beat offset of lane *2c*, [6:4] of lane *2c+1*;
                                 reset 0
 0x030+4c  DROP_CNT[c]     RW    [15:0] bursts of channel *c* dropped with no tag
@@ -407,8 +411,8 @@ address   name            type  fields
 0x058+4h  UE_CNT[h]       RW    [31:0] poisoned lines of half *h*
 0x060+4h  PROTO_CNT[h]    RW    [15:0] dropped check words and unexpected data lines
 0x070+8h  ERR_LOG0[h]     RW1C  [31] valid (write 1 clears), [30] uncorrectable,
-                                [29:24] RID, [22:16] slot, [14:12] first bad word,
-                                [7:0] its syndrome
+                                [29:24] RID, [22:16] slot, [14:12] lowest word with a
+                                nonzero syndrome, [7:0] its syndrome
 0x074+8h  ERR_LOG1[h]     RO    [31:0] line address of the logged line
 ========  ==============  ====  ==========================================================
 
@@ -426,7 +430,7 @@ access once, holds read data, and raises an acknowledge level; the APB side
 synchronizes that, completes the transfer (``apb_pready`` high for one cycle)
 and lowers the request; the core side then lowers the acknowledge. A new
 request starts only after the acknowledge is low. ``ID`` and unlisted
-addresses complete without the mailbox.
+addresses complete without the mailbox and with no wait state.
 
 Resets
 ------
@@ -440,7 +444,8 @@ it is asserted:
 
 * ``sched_alloc_ready``, ``sched_tag_dready``, ``sched_tag_cready`` and
   ``axiH_rvalid`` are low; no allocation, tag or line is accepted or offered.
-* Every slot becomes free, both queues empty, the tag queues and check
+* Every slot becomes free, both queues empty (the next allocation takes slot
+  0), the tag queues and check
   buffers empty, and every count and log in the core domain clears
   except ``CHAN_CFG``, which also resets to 0.
 * Each lane's reset synchronizer is asserted at once, whether or not its
@@ -457,6 +462,10 @@ whose ``rclk`` was stopped cannot open the channel. On opening, the core read
 pointer of each lane is loaded from its synchronized write pointer, and the
 next marked word of the lane starts a burst. ``sched_alloc_ready`` rises at the fifth
 rising edge of ``core_clk`` after ``core_rst_n`` rises.
+
+An access to a core register whose setup phase comes within 3 ``apb_clk``
+cycles after ``core_rst_n`` rises can also end with ``apb_pslverr`` high and
+no effect.
 
 Minimum length: 48 ``core_clk`` cycles and 4 ``apb_clk`` cycles. The 4
 ``apb_clk`` cycles let the APB side see the reset through its synchronizer

@@ -190,12 +190,11 @@ testbench case.
 Decisions and open points in the specification
 -----------------------------------------------
 
-* The interface frees a slot "once the line's reads are registered", and the
-  plan frees it "after its line has left stage D". The two differ during a
-  stall, because the SRAMs re-read the address of the line in D. Freeing
-  when the SRAM outputs are registered (the end of S) corrupts a line held
-  in D (rob_pick 3). We set ``done`` when the line enters the D register,
-  and the interface text should say so.
+* A slot is freed once the line's SRAM outputs are registered at the end of
+  stage D. Freeing it when they are registered at the end of S corrupts a
+  line held in D during a stall, because the SRAMs re-read the address of
+  the line in D (rob_pick 3). We set ``done`` when the line enters the D
+  register.
 * A burst with no tag is safe only when its channel has no tag waiting. With
   a tag waiting it takes that tag, and the lines after it are shifted by
   one, which the block cannot detect (rob_messages 1). The interface says

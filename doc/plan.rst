@@ -39,9 +39,9 @@ rob_lane_buf         rclk/core   24 x 64 buffer, written on rclk, read on core
 rob_lane_rd          core_clk    pointer and done synchronizers, read pointer,
                                  overflow check
 rob_chan_ctrl        core_clk    open sequence, phase, line start, tag pop
-rob_tag_queue        core_clk    16-entry tag queue and check reservation
+rob_tag_queue        core_clk    20-entry tag queue and check reservation
 rob_chan_out         core_clk    beat register, encoders, ``wr_`` outputs
-rob_chk_buf          core_clk    check buffer: 16 words, slot reports, lookup,
+rob_chk_buf          core_clk    check buffer: 32 words, slot reports, lookup,
                                  drain
 rob_secded_enc       none        Hsiao (72,64) encoder
 rob_top              all         clock muxes, reset synchronizers, partitions,

@@ -77,8 +77,7 @@ run                                    what it exercises
                                        burst, with eight words waiting in the check buffer, a
                                        grant and a lookup of a lost slot in every reset cycle
                                        and the first cycle after it, and an untagged burst
-                                       across the lanes' release; fails on the design (Reset
-                                       test map)
+                                       across the lanes' release
 =====================================  ======================================================
 
 Beyond the interface specification, the partition's bench holds ``wr_slot``
@@ -245,30 +244,23 @@ it names; the first error of each was::
     ERROR cycle 79: read of ID as both resets end from the start state: read 524f4201 with pslverr 0, expected 524f4200
     ERROR cycle 211: lookup of slot 6: lk_hit 0, expected 1
 
-Listed miss, and its fix
-~~~~~~~~~~~~~~~~~~~~~~~~
+Output registers in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's ``test=reset_sweep`` failed on the RTL as it was frozen.
-Every check of the interface specification in the run passed, but two of
-its 40 resets broke the bench's own rule that ``wr_slot`` and ``wr_ecc``
-hold outside their valid cycles::
+In ``test=reset_sweep`` the reset whose first edge comes 28 cycles after the
+data tag meets beat 0 of the line, and the one 31 cycles after it meets
+beat 3. In ``rob_chan_out`` the loads of ``line_slot_q`` and ``ecc_q`` on
+``data_beat`` are gated by the reset, as ``wr_valid`` is, so a beat that
+meets the reset edge leaves the slot and the check word as they were.
+Without that gate the run fails on the bench's rule for ``wr_slot`` and
+``wr_ecc``::
 
     ERROR cycle 6137: wr_slot moved from 16 to 50 with no data beat in reset
     ERROR cycle 6856: wr_ecc moved from 526d4f9affb24091 to fbdcb4964460fb71 with wr_ecc_valid low in reset
 
-The reset whose first edge comes 28 cycles after the data tag meets beat 0
-of the line, and the one 31 cycles after it meets beat 3. In
-``rob_chan_out`` the reset cleared ``wr_valid`` and ``wr_ecc_valid``, but
-``line_slot_q`` and ``ecc_q`` loaded on ``data_beat``, which the reset did
-not gate, so they took the lost line's slot and check word. The sign-off's
-coverage run in Verilator failed with the same two errors (cycles 6161 and
-6880), and stopped the partition's coverage and mutation checks.
-
-The two loads are now gated by the reset, as ``wr_valid`` is, so a beat that
-meets the reset edge leaves the slot and the check word as they were. With
-that change the run passes in the simulator, and so do the partition's other
-four runs and the top's twelve. The sign-off's runs of both levels on the
-changed RTL are still to come.
+The run passes in the simulator, with the partition's other four runs and
+the top's twelve, and in the partition's whole sign-off run with the
+release bars on C6 (bench, coverage, mutants and gate-level simulation).
 
 Weaknesses
 ~~~~~~~~~~
@@ -315,11 +307,11 @@ loaded machine). We ran its coverage check on both levels with the new runs.
 At the top the four new runs passed in its Verilator build (1.9 s for
 ``test=reset_first``, 5.1 s for ``test=reset_mailbox`` and 1.2 s for each
 start-state run), and coverage stays at 99.8% of lines and 98.9% of
-branches. The partition's check was open on the listed miss, with its other
-runs passing.
+branches. The partition's coverage check passes with ``test=reset_sweep``
+(whole run on C6).
 
-Not run: the sign-off's mutation and gate-level checks, and any whole
-sign-off run. The random start was run only under the simulator's two-state
+Not run: the top's whole sign-off run with these runs, so its mutation and
+gate-level checks have not seen them. The random start was run only under the simulator's two-state
 start; the sign-off's own runs start the RTL from the initial values of its
 Verilator build.
 
