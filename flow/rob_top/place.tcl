@@ -16,9 +16,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_routing_layers -signal M1-M7
 set_slow_corner_derates
 
-# The SRAM has a typical view only, so its delays are taken 10% slower.
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-
 # GLOBAL PLACEMENT
 # BAND DENSITY
 # With a 68 um band the horizontal layers still overflowed on 136 gcell edges where the halves' logic packs

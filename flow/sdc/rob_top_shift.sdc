@@ -19,9 +19,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# The register-file macro has a single typical view.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The register-file macro has only the kit's typical view (0.70 V, 25 C). The kit's own flops are 1.40 to
+# 1.51 times slower at SS and 0.71 to 0.76 times as fast at FF as at TT, so the macro's delays are taken 40%
+# slower late and 40% faster early, and its setup and hold times 40% longer (the early check derate
+# lengthens hold times).
+set_timing_derate -late -cell_delay 1.40 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_delay 0.60 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.40 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early -cell_check 1.40 [get_lib_cells */fakeregfile_128x64]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
