@@ -136,7 +136,7 @@ $(top)/eco.odb: $(call stamp,top_eco)
 	$(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco.log)
 	grep -hE "^ECO|^(slow|fast|shift_slow|shift_fast) |wiring faults|violations" $(@D)/eco.log
 
-$(call stamp,top_finish): $(top)/eco.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py FORCE
+$(call stamp,top_finish): $(top)/eco.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py runs/signoff.csv FORCE
 	@$(make_stamp)
 $(top)/final.gds: $(call stamp,top_finish)
 	$(call run_layout,flow/rob_top/finish.tcl,$(@D)/finish.log)
