@@ -59,10 +59,22 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_power_activity -input -activity 0.2
 
-# The partitions' views carry no power, so each copy takes its own run's power on the workload (runs, record r14)
-# at its supply pins, as the sign-off's analysis does.
+# The partitions' views carry no power, so each copy takes the partition's power on the workload from the sign-off
+# record at its supply pins, as the sign-off's analysis does.
+set chan_power ""
+set record [open runs/signoff.csv]
+foreach line [split [read $record] "\n"] {
+  if {[regexp {^rob_chan,power_mw,([0-9.]+)$} $line -> chan_power]} {
+    break
+  }
+}
+close $record
+if {$chan_power eq ""} {
+  error "runs/signoff.csv has no power_mw of rob_chan"
+}
+puts "partition power from the record: $chan_power mW"
 foreach chan [get_cells -filter "ref_name == rob_chan" *] {
-  set_pdnsim_inst_power -inst [get_full_name $chan] -power 14.19e-3 -corner slow
+  set_pdnsim_inst_power -inst [get_full_name $chan] -power [expr {$chan_power * 1e-3}] -corner slow
 }
 analyze_power_grid -net VDD -corner slow -vsrc $out/bumps_VDD.vsrc
 analyze_power_grid -net VSS -corner slow -vsrc $out/bumps_VSS.vsrc
