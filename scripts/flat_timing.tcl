@@ -270,6 +270,37 @@ foreach line $table {
 puts $channel ""
 close $channel
 
+# SRAM PATHS
+# The register file has only a typical view, which the SDC derates, so the worst path out of and into it is
+# reported on its own for each mode and corner.
+set srams [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+if {[llength $srams] != 22} {
+  stop flat/$session/sram "[llength $srams] register-file instances, expected 22"
+}
+set channel [open $report a]
+foreach side {max min} {
+  foreach {direction option} {launched -from captured -to} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set paths [find_timing_paths $option $srams -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      stop flat/$session/sram_${direction}_$check "no path $direction by a register file"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts $channel [format "SRAM %-9s %-5s %10.1f ps  %s -> %s" $direction $check $slack $from $to]
+    verdict flat/$session/sram_${direction}_$check [expr {$slack >= 0}] "worst [ps $slack] from $from to $to"
+  }
+}
+puts $channel ""
+close $channel
+foreach side {max min} {
+  foreach option {-from -to} {
+    report_checks $option $srams -path_delay $side -format full_clock_expanded -digits 1 >> $report
+  }
+}
+
 # Worst paths of each group, with the clock paths through both levels
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 >> $report
