@@ -153,6 +153,13 @@ pin. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
 5 fF. Clock uncertainty is 30 ps for setup and 10 ps for hold, with 5%
 derates.
 
+The register file ``fakeregfile_128x64`` has only a typical timing view
+(0.70 V, 25 C). Both modes derate its delays by 40% (1.40 late, 0.60 early)
+and its setup and hold times by 40%, since the kit's own flops are 1.40 to
+1.51 times slower at SS and 0.71 to 0.76 times as fast at FF. Every slack of
+the top at SS or FF on a path that starts or ends at a register file is
+therefore an estimate, and so is the top's worst slack wherever it is given.
+
 .. list-table:: ``rob_top`` in the functional mode
    :header-rows: 1
 
