@@ -117,10 +117,12 @@ module rob_tb;
     longint  fixed_start;
     bit      override [8];
     word_t   word [8];
+    int      passed;                      // later data reads commanded ahead of it
 
     function new();
       fixed_start = -1;
       mask = 0;
+      passed = 0;
       for (int j = 0; j < 8; j++) begin
         line[j] = null;
         override[j] = 0;
@@ -199,6 +201,20 @@ module rob_tb;
   int      check_words [8];               // words into each check buffer since the core reset
   bit      tag_probe;
   longint  lines_made;
+
+  // REORDERING SCHEDULER
+  int      reorder_window;                // oldest pending reads a pick draws from, 0 when off
+  int      read_latency;
+  int      slot_phase [8];
+  rob_line planned [8][$];                // lines whose data read is not yet pending
+  rob_cmd  held_checks [8][$];
+  rob_cmd  pending_reads [8][$];
+  int      pending_lines [8];             // lines planned for the channel and not yet commanded
+  int      most_passed;
+  longint  aged_picks;
+  longint  check_reads;
+  longint  partial_checks;
+  longint  idle_slots [8];
 
   // R CHANNELS
   int      rready_mode;
@@ -715,6 +731,173 @@ module rob_tb;
       next_cmd[channel] = cycle + 4 + $urandom_range(1, 24);
   endfunction
 
+  // REORDERING SCHEDULER
+  // A group of eight lines at consecutive addresses goes to the channel of its half with the
+  // fewest lines planned and not yet commanded, and only while the group fits in 16 of them.
+  function automatic void plan_group(int half);
+    rob_line lines [$];
+    rob_line line;
+    bit [31:0] base;
+    int first;
+    int channel;
+    if (!traffic_on || alloc_queue[half].size() != 0)
+      return;
+    first = $urandom_range(0, 3);
+    channel = -1;
+    for (int i = 0; i < 4; i++) begin
+      int c;
+      c = 4 * half + (first + i) % 4;
+      if (channel < 0 || pending_lines[c] < pending_lines[channel])
+        channel = c;
+    end
+    if (pending_lines[channel] > 8)
+      return;
+
+    base = $urandom & 32'hFFFFFE00;
+    for (int j = 0; j < 8; j++) begin
+      line = make_line(half, $urandom_range(id_low, id_high), channel);
+      line.addr = base + 64 * j;
+      line.data_channel = -1;
+      lines.push_back(line);
+      alloc_queue[half].push_back(line);
+      planned[channel].push_back(line);
+    end
+    held_checks[channel].push_back(check_cmd(lines));
+    pending_lines[channel] += 8;
+  endfunction
+
+  // A tag names a line only from the cycle after its allocation was accepted.
+  function automatic bit allocated(rob_line line);
+    return line.slot >= 0 && line.alloc_cycle < cycle;
+  endfunction
+
+  function automatic void queue_reads(int channel);
+    while (planned[channel].size() > 0 && allocated(planned[channel][0]))
+      pending_reads[channel].push_back(data_cmd(planned[channel].pop_front()));
+  endfunction
+
+  // A check read may wait for the rest of its group only while the half's allocations are
+  // accepted, because a full queue may never take the rest.
+  function automatic int due_check(int channel);
+    rob_cmd cmd;
+    int half;
+    bit refused;
+    bit complete;
+    bit partial;
+    half = channel / 4;
+    refused = sched_alloc_valid[half] && sched_alloc_ready[half] !== 1'b1;
+    for (int i = 0; i < held_checks[channel].size(); i++) begin
+      cmd = held_checks[channel][i];
+      complete = 1;
+      partial = 0;
+      for (int j = 0; j < 8; j++)
+        if (cmd.mask[j]) begin
+          if (allocated(cmd.line[j]))
+            partial = 1;
+          else
+            complete = 0;
+        end
+      if (complete || (refused && partial))
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // A channel's bursts start in bank-group pairs two cycles apart, a pair every eight cycles,
+  // which keeps both lanes busy in every cycle. Each tag goes out one read latency before its
+  // burst. A check read goes as soon as it may. Data reads are drawn from the oldest of the
+  // window, and one passed by half the window of later data reads goes next.
+  function automatic void reorder_step(int channel);
+    rob_cmd cmd;
+    rob_line rest [$];
+    bit [7:0] mask;
+    int pick;
+    int limit;
+    bit ready;
+    sched_tag_valid[channel] = 1'b0;
+    sched_tag_check[channel] = $urandom;
+    sched_tag_slot[56*channel +: 56] = {$urandom, $urandom};
+    sched_tag_mask[8*channel +: 8] = $urandom;
+    queue_reads(channel);
+    if (!((cycle + read_latency + 8 - slot_phase[channel]) % 8 inside {0, 2}))
+      return;
+
+    // pick
+    cmd = null;
+    pick = -1;
+    if (sched_tag_cready[channel] === 1'b1)
+      pick = due_check(channel);
+    if (pick >= 0)
+      cmd = held_checks[channel][pick];
+    else if (pending_reads[channel].size() > 0) begin
+      if (reorder_window >= 2)
+        for (int i = 0; i < pending_reads[channel].size(); i++)
+          if (pending_reads[channel][i].passed >= reorder_window / 2) begin
+            pick = i;
+            break;
+          end
+      if (pick < 0) begin
+        limit = (pending_reads[channel].size() < reorder_window) ? pending_reads[channel].size() : reorder_window;
+        pick = $urandom_range(0, limit - 1);
+      end
+      cmd = pending_reads[channel][pick];
+    end
+    if (cmd == null) begin
+      idle_slots[channel]++;
+      return;
+    end
+
+    // tag
+    mask = 0;
+    sched_tag_valid[channel] = 1'b1;
+    sched_tag_check[channel] = cmd.check;
+    if (cmd.check) begin
+      for (int j = 0; j < 8; j++)
+        if (cmd.mask[j] && allocated(cmd.line[j])) begin
+          mask[j] = 1'b1;
+          sched_tag_slot[56*channel + 7*j +: 7] = cmd.line[j].slot[6:0];
+        end
+      sched_tag_mask[8*channel +: 8] = mask;
+    end else begin
+      sched_tag_slot[56*channel +: 7] = cmd.line[0].slot[6:0];
+    end
+    ready = cmd.check ? sched_tag_cready[channel] : sched_tag_dready[channel];
+    if (ready !== 1'b1) begin
+      ready_low[channel]++;
+      idle_slots[channel]++;
+      return;
+    end
+
+    // command
+    if (cmd.check) begin
+      held_checks[channel].delete(pick);
+      check_reads++;
+      for (int j = 0; j < 8; j++)
+        if (cmd.mask[j] && !mask[j]) begin
+          rest.push_back(cmd.line[j]);
+          cmd.line[j] = null;
+        end
+      cmd.mask = mask;
+      if (rest.size() > 0) begin
+        partial_checks++;
+        held_checks[channel].push_back(check_cmd(rest));
+      end
+    end else begin
+      if (pending_reads[channel][pick].passed >= reorder_window / 2 && reorder_window >= 2)
+        aged_picks++;
+      for (int i = 0; i < pick; i++) begin
+        pending_reads[channel][i].passed++;
+        if (pending_reads[channel][i].passed > most_passed)
+          most_passed = pending_reads[channel][i].passed;
+      end
+      pending_reads[channel].delete(pick);
+      pending_lines[channel]--;
+    end
+    bursts[channel]++;
+    cmd.fixed_start = cycle + read_latency;
+    send_burst(channel, cmd);
+  endfunction
+
   // R CHANNELS
   function automatic void port_step(int half);
     bit valid;
@@ -906,12 +1089,18 @@ module rob_tb;
     reset_step();
     for (int h = 0; h < 2; h++) begin
       port_step(h);
+      if (reorder_window > 0)
+        plan_group(h);
       alloc_step(h);
     end
     for (int c = 0; c < 8; c++) begin
       occupied[c][(cycle + RING - 4) % RING] = 1'b0;
-      build_group(c);
-      tag_step(c);
+      if (reorder_window > 0)
+        reorder_step(c);
+      else begin
+        build_group(c);
+        tag_step(c);
+      end
     end
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", cycle));
@@ -1321,6 +1510,61 @@ module rob_tb;
     report_latency(1);
     drain(3000);
     compare_registers("workload");
+  endtask
+
+  // REORDERED RETURNS
+  task automatic test_rate_reorder();
+    longint start_cycle;
+    longint start_count [2];
+    longint stall_start [2];
+    longint idle_start [8];
+    longint figure;
+    int min_rate;
+    string line;
+    if (!$value$plusargs("window=%d", reorder_window))
+      reorder_window = 32;
+    if (reorder_window < 1) begin
+      fail($sformatf("bench: window %0d, it must be 1 or more", reorder_window));
+      reorder_window = 1;
+    end
+    lanes_drifting(0.45);
+    power_up();
+    traffic_defaults();
+    read_latency = $urandom_range(30, 45);
+    for (int c = 0; c < 8; c++)
+      slot_phase[c] = $urandom_range(0, 7);
+    set_offsets(1);
+    start_traffic();
+    core_cycles(1200);
+
+    // steady-state window
+    start_cycle = cycle;
+    for (int h = 0; h < 2; h++) begin
+      start_count[h] = port_count[h];
+      stall_start[h] = alloc_stall[h];
+    end
+    for (int c = 0; c < 8; c++)
+      idle_start[c] = idle_slots[c];
+    core_cycles(8000);
+    for (int h = 0; h < 2; h++) begin
+      figure = (1000 * (port_count[h] - start_count[h])) / (cycle - start_cycle);
+      $display("FIGURE axi%0d_reorder_lines_per_kcycle %0d", h, figure);
+      $display("WINDOW axi%0d %0d lines in %0d cycles", h, port_count[h] - start_count[h], cycle - start_cycle);
+      if ($value$plusargs("min_rate=%d", min_rate) && figure < min_rate)
+        fail($sformatf("axi%0d releases %0d lines per 1000 cycles with reordering window %0d, below %0d", h, figure, reorder_window, min_rate));
+    end
+    $display("REORDER window %0d, read latency %0d cycles: allocation refused in %0d and %0d of %0d cycles; most later reads that passed one data read %0d",
+             reorder_window, read_latency, alloc_stall[0] - stall_start[0], alloc_stall[1] - stall_start[1], cycle - start_cycle, most_passed);
+    line = "";
+    for (int c = 0; c < 8; c++)
+      line = {line, $sformatf(" %0d", idle_slots[c] - idle_start[c])};
+    $display("REORDER lane slots left empty, channels 0 to 7:%s", line);
+    $display("REORDER %0d check reads, %0d of them for part of a group; %0d data reads sent next after being passed by %0d",
+             check_reads, partial_checks, aged_picks, reorder_window / 2);
+    if (reorder_window >= 4 && most_passed < reorder_window / 4)
+      fail($sformatf("bench: no read was passed by %0d later reads with window %0d, the returns stayed in order", reorder_window / 4, reorder_window));
+    drain(3000);
+    compare_registers("rate_reorder");
   endtask
 
   // RANDOM TRAFFIC
@@ -3017,6 +3261,12 @@ module rob_tb;
     tag_probe = 1'b0;
     latency_on = 1'b0;
     lines_made = 0;
+    reorder_window = 0;
+    read_latency = 40;
+    most_passed = 0;
+    aged_picks = 0;
+    check_reads = 0;
+    partial_checks = 0;
     reset_seen = 1'b0;
     core_low = 1'b0;
     core_low_since = 0;
@@ -3054,6 +3304,9 @@ module rob_tb;
       turnaround_sum[c] = 0;
       turnaround_count[c] = 0;
       bursts[c] = 0;
+      pending_lines[c] = 0;
+      idle_slots[c] = 0;
+      slot_phase[c] = 0;
       drop_sent[c] = 0;
       check_words[c] = 0;
       channel_on[c] = 1'b1;
@@ -3121,6 +3374,7 @@ module rob_tb;
 
     case (test_name)
       "workload":     test_workload();
+      "rate_reorder": test_rate_reorder();
       "random":       test_random();
       "backpressure": test_backpressure();
       "phase":        test_phase();
