@@ -44,6 +44,12 @@ check-latency-bad: check-latency-files
 	grep -q '^LATENCY FAIL' $(latency_dir)/bad.log || { echo "FAIL latency-bad: the run failed for another reason, see $(latency_dir)/bad.log"; exit 1; }
 	echo "PASS latency-bad: $$(grep -h '^LATENCY FAIL' $(latency_dir)/bad.log)"
 
+# ONE RUN OF THE TOP BENCH
+# $(1) plusargs, $(2) log. The simulator exits 0 on BENCH FAIL, so the caller reads the log's last line.
+define bench_run
+	$(POPPY) sim -f $(latency_dir)/files.f --top rob_tb $(poppy_options) $(1) +period_ns=0.937 >$(2) 2>&1
+endef
+
 # REUSED SLOT
 # The bench's case of a slot given out again soon after its line was read, while its old check word could
 # still wait in a partition's check buffer; the sign-off bench takes twelve runs at most, so it runs here.
