@@ -151,6 +151,39 @@ check-feed-points-bad: $(FEED_DEF)
 		echo "FAIL bad case: the feed points of the shorter die were not rejected"; exit 1; \
 	fi
 
+# RATE WITH REORDERED RETURNS
+# test=rate_reorder draws each data read from the oldest pending reads of its channel. check-rate-reorder is a
+# listed miss: over 32 reads the slots, freed in order from the queue head, fill and the rate falls under 888
+# lines per 1000 cycles. check-rate-held runs the widest reordering at which the rate holds. A run passes on
+# BENCH PASS with both FIGURE lines in its log.
+RATE_SEEDS ?= 1 2 3 4
+RATE_MIN ?= 888
+RATE_HELD_WINDOW ?= 4
+rate_dir = $(BUILD)/checks/rate
+.PHONY: check-rate-reorder check-rate-held
+
+# $(1) window, $(2) check name
+define rate_runs
+	mkdir -p $(rate_dir); status=0; for seed in $(RATE_SEEDS); do \
+		log=$(rate_dir)/window$(1)_seed$$seed.log; \
+		$(call bench_run,+test=rate_reorder +window=$(1) +seed=$$seed +min_rate=$(RATE_MIN),$$log); code=$$?; \
+		figures=$$(echo $$(sed -n 's/^FIGURE \(axi[01]\)_reorder_lines_per_kcycle \([0-9][0-9]*\)$$/\1 \2/p' $$log)); \
+		refused=$$(sed -n 's/.*allocation refused in \([0-9]* and [0-9]* of [0-9]*\) cycles.*/\1/p' $$log); \
+		if [ $$code -eq 0 ] && [ $$(echo $$figures | wc -w) -eq 4 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$'; then \
+			result=PASS; else result=FAIL; status=1; fi; \
+		summary="no FIGURE line"; \
+		[ -n "$$figures" ] && summary="$$figures lines per 1000 cycles, allocation refused in $$refused cycles"; \
+		echo "$$result window $(1) seed $$seed: $$summary"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL $(2): see $(rate_dir)"; exit 1; fi; echo "PASS $(2)"
+endef
+
+check-rate-reorder: check-latency-files
+	$(call rate_runs,32,rate-reorder)
+
+check-rate-held: check-latency-files
+	$(call rate_runs,$(RATE_HELD_WINDOW),rate-held)
+
 # PROOFS FOR SURVIVING MUTANTS
 # Each proof holds with its interface rule, and must fail with the rule dropped
 .PHONY: check-formal check-formal-bad
