@@ -120,6 +120,13 @@ and its tag queue has room for the tags that can still be in flight.
 reservation (``CHK_RESERVE``, see Received check words). The two readies are independent, so a full
 reservation never holds up data tags.
 
+Rate. Under full load each R channel releases 8 lines in 9 cycles (888 lines per
+1000 cycles) while the scheduler passes each data read by at most two later data
+reads of its channel (``test=rate_reorder`` with a window of 4). With more
+reordering the rate falls, because slots are freed in order from the head of the
+half's queue, so a line whose read was passed holds every younger slot until its
+release and the queue fills.
+
 Read data (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~
 

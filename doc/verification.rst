@@ -14,10 +14,11 @@ Benches
 -------
 
 The top's bench runs twelve times from the design's run list, which holds
-twelve at most, and three reset runs more (four with ``+both``) from the
-top's sign-off configuration, where they stand as an extra bench. The
-sign-off's bench check runs only the twelve. Its coverage check runs all of
-them, and its mutation check counts the extra bench too. The timing and
+twelve at most, and three reset runs more (four with ``+both``) and
+``test=rate_reorder`` from the top's sign-off configuration, where they stand
+as an extra bench. The sign-off's bench check runs only the twelve. Its
+coverage check runs all of them, and its mutation check counts the extra bench
+too. The timing and
 register rules the bench checks are those of the interface specification.
 
 =====================================  ======================================================
@@ -25,6 +26,9 @@ run                                    what it exercises
 =====================================  ======================================================
 ``test=workload``                      steady traffic on all channels at random beat offsets;
                                        gives the throughput figure and the latency histogram
+``test=rate_reorder +window=32``       every lane busy, each data read drawn from the oldest
+                                       *N* pending reads of its channel (``+window``); gives
+                                       the reordered-return rate figures
 ``test=directed``                      interleaved bank-group bursts at offsets 2, 3 and 7,
                                        trailing check bursts, a check flood, allocation in
                                        the retire cycle, drain sharing, a word at its slot's
@@ -96,7 +100,44 @@ by the simulator's two-state start, three draws, and ``test=restart`` and
 ``test=lines`` of the partition's bench with ``rob_chan`` drawn the same way.
 ``make check-reset-faults`` runs each new reset run with one expectation made
 wrong through ``+fault`` (cases in ``tests/cases/reset_faults``) and passes
-only when each run fails with its case's error.
+only when each run fails with its case's error. ``make check-rate-reorder``
+runs ``test=rate_reorder`` with a window of 32 on seeds 1 to 4, and
+``make check-rate-held`` with a window of 4, each with ``+min_rate=888``.
+
+Rate with reordered returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``test=rate_reorder`` lines come in groups of eight consecutive addresses
+with random IDs, and each group's data and check bursts go to the channel of
+its half with the fewest lines not yet commanded, at most 16 a channel. Every
+channel has a burst slot in every lane cycle, and each tag is offered one read
+latency (30 to 45 cycles, drawn for the run) before its slot. A check read goes
+as soon as the rule for check tags allows (interface specification, Scheduler).
+Each data read is drawn at random from the oldest *N* pending data reads of its
+channel, and one that *N*/2 later reads have passed goes next. The rate is
+counted over 8000 cycles after 1200 cycles of warm-up, with ``rready`` high.
+
+We ran it in the simulator at commit b4f18cc on seeds 1 to 6 (lines per 1000
+cycles, and the share of cycles in which a half's allocation was refused):
+
+======  ==========  ==========  =================
+window  axi0        axi1        refused
+======  ==========  ==========  =================
+4       888 to 889  888 to 889  none
+8       873 to 889  876 to 888  up to 9.5%
+16      865 to 873  867 to 875  10.8% to 13.4%
+32      830 to 852  825 to 856  14.1% to 17.2%
+64      764 to 782  745 to 787  21.4% to 25.1%
+======  ==========  ==========  =================
+
+The rate with a window of 32 is a listed miss, so ``make check-rate-reorder``
+fails until the slot release is changed. Slots are freed in order from the head
+of the queue, so a line whose read was passed holds every younger slot of its
+half, the 128 slots fill and allocations wait. A refused allocation also splits
+the check read of the group being allocated, and each split costs its channel a
+burst (125 to 302 of about 2,100 check reads in each run from a window of 16
+up). With a window of 4 the rate held on seeds 1 to 40, whose read latencies
+span 31 to 45 cycles.
 
 Reset test map
 --------------
