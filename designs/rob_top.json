@@ -78,7 +78,7 @@
    "+test=reset_beat",
    "+test=reset_apb",
    "+test=errors +seed=3",
-   "+test=backpressure +seed=2"
+   "+test=rate_reorder +window=32 +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

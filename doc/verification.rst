@@ -14,11 +14,13 @@ Benches
 -------
 
 The top's bench runs twelve times from the design's run list, which holds
-twelve at most, and three reset runs more (four with ``+both``) and
-``test=rate_reorder`` from the top's sign-off configuration, where they stand
-as an extra bench. The sign-off's bench check runs only the twelve. Its
-coverage check runs all of them, and its mutation check counts the extra bench
-too. The timing and
+twelve at most. ``test=rate_reorder`` with a window of 32 is among them,
+because the sign-off reads figures only from that list, and its goals hold
+both rate figures to 888. Three reset runs more (four with ``+both``) and
+``test=backpressure +seed=2`` stand in the top's sign-off configuration as an
+extra bench. The sign-off's bench check runs only the twelve. Its coverage
+check runs all of them, and its mutation check counts the extra bench too,
+except at a release. The timing and
 register rules the bench checks are those of the interface specification.
 
 =====================================  ======================================================

@@ -34,13 +34,14 @@ what = "constant_output"
 names = ["axi0_rlast", "axi1_rlast"]
 reason = "a line is one 512-bit beat, so rlast is 1 on every beat (interface specification, R channels)"
 
-# The design's bench list holds twelve runs, the most it takes, so the reset runs and the
-# reordered-return rate run added after it stand here
+# The design's bench list holds twelve runs, the most it takes. The reordered-return rate run stands there,
+# since the sign-off reads figures only from that list, and the reset runs and the second backpressure seed
+# stand here.
 [[extra_bench]]
 top = "rob_tb"
 files = ["tb/rob_ref.sv", "tb/rob_tb.sv"]
 plusargs = ["+test=reset_first", "+test=reset_mailbox", "+test=reset_start", "+test=reset_start +both",
-            "+test=rate_reorder +window=32 +seed=1"]
+            "+test=backpressure +seed=2"]
 
 [[goal]]
 figure = "bench_axi0_reorder_lines_per_kcycle"
