@@ -10,7 +10,7 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$out/synth.
 # LIBRARIES AND ROUTED DESIGN
 set sram_view $platform/lib/NLDM/fakeregfile_128x64.lib
 read_asap7_libs [netlist_vts $netlist] {slow fast} [list $sram_view $partition/rob_chan_%CORNER%.lib]
-read_db $out/eco.odb
+read_db $out/slew_eco.odb
 set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/sdc/rob_top_func.sdc"}]
 set_propagated_clock [all_clocks]
