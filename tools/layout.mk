@@ -136,7 +136,23 @@ $(top)/eco.odb: $(call stamp,top_eco)
 	$(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco.log)
 	grep -hE "^ECO|^(slow|fast|shift_slow|shift_fast) |wiring faults|violations" $(@D)/eco.log
 
-$(call stamp,top_finish): $(top)/eco.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py runs/signoff.csv FORCE
+# The open timer lists the nets over a slew or load limit on the ECO's extraction, in each mode, and a second
+# ECO repairs those alone.
+STA ?= sta
+$(call stamp,top_slew_eco): $(top)/eco.odb flow/rob_top/slew_eco.tcl flow/rob_top/slew_check.tcl flow/common/limits.tcl FORCE
+	@$(make_stamp)
+$(top)/slew_eco.odb: $(call stamp,top_slew_eco)
+	SLEW_EXTRACT=1 $(call run_layout,flow/rob_top/slew_eco.tcl,$(@D)/slew_extract.log)
+	for mode in func shift; do \
+		SLEW_MODE=$$mode BUILD=$(BUILD) $(STA) -no_splash -exit flow/rob_top/slew_check.tcl >$(@D)/slew_check_$$mode.log 2>&1 \
+			|| { tail -n 20 $(@D)/slew_check_$$mode.log; exit 1; }; \
+		grep -h "nets over a slew" $(@D)/slew_check_$$mode.log || exit 1; \
+	done
+	sort -u $(@D)/slew_nets_func.txt $(@D)/slew_nets_shift.txt >$(@D)/slew_nets.txt
+	$(call run_layout,flow/rob_top/slew_eco.tcl,$(@D)/slew_eco.log)
+	grep -hE "^slew ECO|wiring faults|violations" $(@D)/slew_eco.log | tail -n 4
+
+$(call stamp,top_finish): $(top)/slew_eco.odb $(chan)/final.gds flow/rob_top/finish.tcl flow/common/merge_gds.py runs/signoff.csv FORCE
 	@$(make_stamp)
 $(top)/final.gds: $(call stamp,top_finish)
 	$(call run_layout,flow/rob_top/finish.tcl,$(@D)/finish.log)
