@@ -45,6 +45,8 @@ T28     065e539   rob_top   extracted   +13.1       0            +27.2   1      
 T30     6429cdc   rob_top   extracted   +28.0       0            +27.1   1         0       89,350
 C6      403857a   rob_chan  extracted   +15.4       0            +11.9   0         0       n/r
 T32     403857a   rob_top   extracted   +23.4       0            +34.3   0         0       n/r
+T33     810d948   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
+T34     2e94d3a   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -75,7 +77,13 @@ ECO's resize after its hold repair and the rready inputs' shift-mode hold
 margin; T30 is what the flow built from commit 6429cdc on (runs/r16). C6
 is the partition with its reset-gated output registers and its ``lk_`` ports on
 the north edge, and T32 the top on C6 with its scan ports out of the
-functional timing; they are what the flow builds from commit 403857a on.
+functional timing; they are what the flow builds from commit 403857a on. T33
+takes the register file's 40% derates in both top SDCs, and T34 adds the
+slew ECO after the ECO; T34 is what the flow builds from commit 2e94d3a on
+(runs/r17). Their slack is the flow's after extraction, and like every top
+figure at SS or FF it is an estimate, because of the register file's
+derated typical view. Their area is the placer's figure before the clock
+tree.
 C4's area is the sign-off run's cell area; T20 to T28 were not read for
 area, and T30's is the placer's figure before the clock tree.
 
