@@ -197,17 +197,13 @@ Decisions and open points in the specification
   register.
 * A burst with no tag is safe only when its channel has no tag waiting. With
   a tag waiting it takes that tag, and the lines after it are shifted by
-  one, which the block cannot detect (rob_messages 1). The interface says
-  only that "the next burst takes the next tag". We allowed untagged bursts
-  on an empty tag queue only.
-* Nothing tells the scheduler that it may, or must, send a check tag with
-  only some mask bits set. A scheduler that waits for every line of a check
-  group can deadlock a full queue (rob_messages 4). The scheduler must send
-  a check tag for the lines it has allocated without waiting for the rest of
-  the group.
+  one, which the block cannot detect (rob_messages 1). We allowed untagged
+  bursts on an empty tag queue only.
+* A scheduler that waits for every line of a check group can deadlock a
+  full queue (rob_messages 4), which the interface's rule for check tags
+  (Scheduler) prevents.
 * Two outstanding reads of one line need two check tags, because each
-  word position of a check tag names one slot. The interface does not say
-  this.
+  word position of a check tag names one slot.
 * "When the half has no unreleased slot of its ID" needs a table of the
   youngest unreleased slot, cleared when that slot is picked. We decided
   that an allocation in the same cycle as that pick writes the entry and

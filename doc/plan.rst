@@ -39,7 +39,7 @@ rob_lane_buf         rclk/core   24 x 64 buffer, written on rclk, read on core
 rob_lane_rd          core_clk    pointer and done synchronizers, read pointer,
                                  overflow check
 rob_chan_ctrl        core_clk    open sequence, phase, line start, tag pop
-rob_tag_queue        core_clk    20-entry tag queue and check reservation
+rob_tag_queue        core_clk    20-entry tag queue
 rob_chan_out         core_clk    beat register, encoders, ``wr_`` outputs
 rob_chk_buf          core_clk    check buffer: 32 words, slot reports, lookup,
                                  drain
@@ -48,6 +48,8 @@ rob_top              all         clock muxes, reset synchronizers, partitions,
                                  halves, APB
 rob_half             core_clk    one half: tag and write band, check drain,
                                  queue, release, 11 SRAMs
+rob_tag_pipe         core_clk    tag register, tag readies and check
+                                 reservations of a half's four channels
 rob_wr_band          core_clk    row-to-macro registers and write steering
 rob_stage            core_clk    check reports, drain arbiter, lookup select
 rob_slot_queue       core_clk    slot flops, youngest table, allocation, pick,
