@@ -215,6 +215,8 @@ module rob_tb;
   longint  check_reads;
   longint  partial_checks;
   longint  idle_slots [8];
+  int      check_wait;                    // cycles after a group's first allocation that its check tag may wait
+  longint  longest_wait;                  // longest from a check read's first allocation to its tag
 
   // R CHANNELS
   int      rready_mode;
@@ -776,8 +778,19 @@ module rob_tb;
       pending_reads[channel].push_back(data_cmd(planned[channel].pop_front()));
   endfunction
 
-  // A check read may wait for the rest of its group only while the half's allocations are
-  // accepted, because a full queue may never take the rest.
+  function automatic longint first_allocation(rob_cmd cmd);
+    longint first;
+    first = -1;
+    for (int j = 0; j < 8; j++)
+      if (cmd.mask[j] && allocated(cmd.line[j]))
+        if (first < 0 || cmd.line[j].alloc_cycle < first)
+          first = cmd.line[j].alloc_cycle;
+    return first;
+  endfunction
+
+  // A check read may wait for the rest of its group while the half's allocations are accepted,
+  // and across refused ones until check_wait cycles after the first allocation of its lines,
+  // because a full queue may never take the rest.
   function automatic int due_check(int channel);
     rob_cmd cmd;
     int half;
@@ -797,7 +810,7 @@ module rob_tb;
           else
             complete = 0;
         end
-      if (complete || (refused && partial))
+      if (complete || (refused && partial && cycle - first_allocation(cmd) >= check_wait))
         return i;
     end
     return -1;
@@ -870,6 +883,8 @@ module rob_tb;
 
     // command
     if (cmd.check) begin
+      if (cycle - first_allocation(cmd) > longest_wait)
+        longest_wait = cycle - first_allocation(cmd);
       held_checks[channel].delete(pick);
       check_reads++;
       for (int j = 0; j < 8; j++)
@@ -1518,6 +1533,8 @@ module rob_tb;
     longint start_count [2];
     longint stall_start [2];
     longint idle_start [8];
+    longint reads_start;
+    longint partial_start;
     longint figure;
     int min_rate;
     string line;
@@ -1545,6 +1562,9 @@ module rob_tb;
     end
     for (int c = 0; c < 8; c++)
       idle_start[c] = idle_slots[c];
+    reads_start = check_reads;
+    partial_start = partial_checks;
+    longest_wait = 0;
     core_cycles(8000);
     for (int h = 0; h < 2; h++) begin
       figure = (1000 * (port_count[h] - start_count[h])) / (cycle - start_cycle);
@@ -1563,6 +1583,15 @@ module rob_tb;
              check_reads, partial_checks, aged_picks, reorder_window / 2);
     if (reorder_window >= 4 && most_passed < reorder_window / 4)
       fail($sformatf("bench: no read was passed by %0d later reads with window %0d, the returns stayed in order", reorder_window / 4, reorder_window));
+
+    // scheduler summary
+    line = "one group planned at a time";
+    $display("SCHEDULER %s, check wait %0d cycles: %0d check reads, %0d of them for part of a group; %0d and %0d refused allocations; longest wait of a check tag %0d cycles from its group's first allocation",
+             line, check_wait, check_reads - reads_start, partial_checks - partial_start, alloc_stall[0] - stall_start[0],
+             alloc_stall[1] - stall_start[1], longest_wait);
+    if (check_reads == reads_start)
+      fail("bench: no check read was sent in the measured cycles");
+
     drain(3000);
     compare_registers("rate_reorder");
   endtask
@@ -3267,6 +3296,7 @@ module rob_tb;
     aged_picks = 0;
     check_reads = 0;
     partial_checks = 0;
+    longest_wait = 0;
     reset_seen = 1'b0;
     core_low = 1'b0;
     core_low_since = 0;
@@ -3346,6 +3376,12 @@ module rob_tb;
     if (!$value$plusargs("fault=%s", fault))
       fault = "";
     init_bench();
+    if (!$value$plusargs("check_wait=%d", check_wait))
+      check_wait = 200;
+    if (check_wait < 0) begin
+      fail($sformatf("bench: check wait %0d, it must be 0 or more", check_wait));
+      check_wait = 0;
+    end
     // Power-up, before the first clock edge: both resets fall, and test_mode
     // bypasses every reset stage for a moment, so that each stage sees its
     // reset fall whatever value its register starts with. The start-state test
