@@ -218,6 +218,16 @@ module rob_tb;
   int      check_wait;                    // cycles after a group's first allocation that its check tag may wait
   longint  longest_wait;                  // longest from a check read's first allocation to its tag
 
+  // FULL-LOAD SCHEDULER
+  int      read_queue;                    // allocated lines a channel may hold before their data reads, 0 when off
+  int      queued_reads [8];
+  int      queue_peak [8];
+  int      waiting_lines [8];             // planned lines of the channel not yet allocated
+  int      alloc_channel [2][$];          // channel of each line in alloc_queue
+  int      next_channel [2];
+  longint  dry_cycles [8];                // read queue with room and no line of the channel waiting
+  longint  skipped_picks;                 // allocations of a line other than the oldest waiting
+
   // R CHANNELS
   int      rready_mode;
   bit      rready_level [2];
@@ -620,12 +630,19 @@ module rob_tb;
   function automatic void alloc_step(int half);
     rob_line line;
     string message;
+    int pick;
+    int channel;
     sched_alloc_valid[half] = 1'b0;
     sched_alloc_rid[6*half +: 6] = $urandom;
     sched_alloc_addr[32*half +: 32] = $urandom;
     if (alloc_queue[half].size() == 0)
       return;
-    line = alloc_queue[half][0];
+    pick = 0;
+    if (read_queue > 0)
+      pick = ahead_pick(half);
+    if (pick < 0)
+      return;
+    line = alloc_queue[half][pick];
     sched_alloc_valid[half] = 1'b1;
     sched_alloc_rid[6*half +: 6] = line.rid;
     sched_alloc_addr[32*half +: 32] = line.addr;
@@ -635,7 +652,19 @@ module rob_tb;
     end
     if (core_low)
       return;
-    void'(alloc_queue[half].pop_front());
+    alloc_queue[half].delete(pick);
+    if (read_queue > 0) begin
+      channel = alloc_channel[half][pick];
+      alloc_channel[half].delete(pick);
+      waiting_lines[channel]--;
+      queued_reads[channel]++;
+      if (queued_reads[channel] > queue_peak[channel])
+        queue_peak[channel] = queued_reads[channel];
+      if (queued_reads[channel] > read_queue)
+        fail($sformatf("bench: channel %0d holds %0d allocated lines before their data reads, more than %0d", channel, queued_reads[channel], read_queue));
+      if (pick > 0)
+        skipped_picks++;
+    end
     message = model[half].allocate(line, sched_alloc_slot[7*half +: 7], cycle);
     if (message != "")
       fail(message);
@@ -766,6 +795,56 @@ module rob_tb;
     end
     held_checks[channel].push_back(check_cmd(lines));
     pending_lines[channel] += 8;
+  endfunction
+
+  // FULL-LOAD SCHEDULER
+  // Groups go to the four channels of the half in turn. A new group is planned while any channel
+  // has fewer than two groups waiting for allocation, so that a channel with room in its read
+  // queue always has a line to offer. A channel that lags keeps its lines at the front of the list, and
+  // 1024 waiting lines stop the planning.
+  function automatic int fewest_waiting(int half);
+    int fewest;
+    fewest = waiting_lines[4 * half];
+    for (int c = 4 * half + 1; c < 4 * half + 4; c++)
+      if (waiting_lines[c] < fewest)
+        fewest = waiting_lines[c];
+    return fewest;
+  endfunction
+
+  function automatic void plan_ahead(int half);
+    rob_line lines [$];
+    rob_line line;
+    bit [31:0] base;
+    int channel;
+    while (traffic_on && fewest_waiting(half) < 16 && alloc_queue[half].size() < 1024) begin
+      channel = next_channel[half];
+      next_channel[half] = 4 * half + (channel + 1) % 4;
+      base = $urandom & 32'hFFFFFE00;
+      lines.delete();
+      for (int j = 0; j < 8; j++) begin
+        line = make_line(half, $urandom_range(id_low, id_high), channel);
+        line.addr = base + 64 * j;
+        line.data_channel = -1;
+        lines.push_back(line);
+        alloc_queue[half].push_back(line);
+        alloc_channel[half].push_back(channel);
+        planned[channel].push_back(line);
+      end
+      held_checks[channel].push_back(check_cmd(lines));
+      pending_lines[channel] += 8;
+      waiting_lines[channel] += 8;
+    end
+    for (int c = 4 * half; c < 4 * half + 4; c++)
+      if (queued_reads[c] < read_queue && waiting_lines[c] == 0)
+        dry_cycles[c]++;
+  endfunction
+
+  // The oldest waiting line whose channel has room in its read queue, -1 when there is none
+  function automatic int ahead_pick(int half);
+    for (int i = 0; i < alloc_channel[half].size(); i++)
+      if (queued_reads[alloc_channel[half][i]] < read_queue)
+        return i;
+    return -1;
   endfunction
 
   // A tag names a line only from the cycle after its allocation was accepted.
@@ -907,6 +986,8 @@ module rob_tb;
       end
       pending_reads[channel].delete(pick);
       pending_lines[channel]--;
+      if (read_queue > 0)
+        queued_reads[channel]--;
     end
     bursts[channel]++;
     cmd.fixed_start = cycle + read_latency;
@@ -1085,6 +1166,7 @@ module rob_tb;
     traffic_on = 1'b0;
     for (int h = 0; h < 2; h++) begin
       alloc_queue[h].delete();
+      alloc_channel[h].delete();
       model[h].reset();
       stalled[h] = 1'b0;
     end
@@ -1104,7 +1186,9 @@ module rob_tb;
     reset_step();
     for (int h = 0; h < 2; h++) begin
       port_step(h);
-      if (reorder_window > 0)
+      if (read_queue > 0)
+        plan_ahead(h);
+      else if (reorder_window > 0)
         plan_group(h);
       alloc_step(h);
     end
@@ -1533,10 +1617,13 @@ module rob_tb;
     longint start_count [2];
     longint stall_start [2];
     longint idle_start [8];
+    longint dry_start [8];
     longint reads_start;
     longint partial_start;
+    longint skipped_start;
     longint figure;
     int min_rate;
+    bit filled;
     string line;
     if (!$value$plusargs("window=%d", reorder_window))
       reorder_window = 32;
@@ -1544,6 +1631,12 @@ module rob_tb;
       fail($sformatf("bench: window %0d, it must be 1 or more", reorder_window));
       reorder_window = 1;
     end
+    if ($value$plusargs("ahead=%d", read_queue) && read_queue < 1) begin
+      fail($sformatf("bench: read queue of %0d lines, it must be 1 or more", read_queue));
+      read_queue = 16;
+    end
+    next_channel[0] = 0;
+    next_channel[1] = 4;
     lanes_drifting(0.45);
     power_up();
     traffic_defaults();
@@ -1560,10 +1653,14 @@ module rob_tb;
       start_count[h] = port_count[h];
       stall_start[h] = alloc_stall[h];
     end
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) begin
       idle_start[c] = idle_slots[c];
+      dry_start[c] = dry_cycles[c];
+      queue_peak[c] = queued_reads[c];
+    end
     reads_start = check_reads;
     partial_start = partial_checks;
+    skipped_start = skipped_picks;
     longest_wait = 0;
     core_cycles(8000);
     for (int h = 0; h < 2; h++) begin
@@ -1586,12 +1683,30 @@ module rob_tb;
 
     // scheduler summary
     line = "one group planned at a time";
+    if (read_queue > 0) begin
+      line = $sformatf("read queues of %0d lines (fullest", read_queue);
+      for (int c = 0; c < 8; c++)
+        line = {line, $sformatf(" %0d", queue_peak[c])};
+      line = {line, $sformatf(", %0d lines allocated past an older one)", skipped_picks - skipped_start)};
+    end
     $display("SCHEDULER %s, check wait %0d cycles: %0d check reads, %0d of them for part of a group; %0d and %0d refused allocations; longest wait of a check tag %0d cycles from its group's first allocation",
              line, check_wait, check_reads - reads_start, partial_checks - partial_start, alloc_stall[0] - stall_start[0],
              alloc_stall[1] - stall_start[1], longest_wait);
     if (check_reads == reads_start)
       fail("bench: no check read was sent in the measured cycles");
 
+    // full load
+    if (read_queue > 0) begin
+      filled = (alloc_stall[0] != stall_start[0]) || (alloc_stall[1] != stall_start[1]);
+      for (int c = 0; c < 8; c++) begin
+        if (dry_cycles[c] != dry_start[c])
+          fail($sformatf("bench: channel %0d had room in its read queue and no line waiting in %0d cycles", c, dry_cycles[c] - dry_start[c]));
+        if (queue_peak[c] >= read_queue)
+          filled = 1;
+      end
+      if (!filled)
+        fail("bench: neither a read queue nor a slot queue filled, the load was not full");
+    end
     drain(3000);
     compare_registers("rate_reorder");
   endtask
@@ -3297,6 +3412,8 @@ module rob_tb;
     check_reads = 0;
     partial_checks = 0;
     longest_wait = 0;
+    read_queue = 0;
+    skipped_picks = 0;
     reset_seen = 1'b0;
     core_low = 1'b0;
     core_low_since = 0;
@@ -3336,6 +3453,10 @@ module rob_tb;
       bursts[c] = 0;
       pending_lines[c] = 0;
       idle_slots[c] = 0;
+      queued_reads[c] = 0;
+      queue_peak[c] = 0;
+      waiting_lines[c] = 0;
+      dry_cycles[c] = 0;
       slot_phase[c] = 0;
       drop_sent[c] = 0;
       check_words[c] = 0;
