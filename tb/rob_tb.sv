@@ -217,6 +217,8 @@ module rob_tb;
   longint  idle_slots [8];
   int      check_wait;                    // cycles after a group's first allocation that its check tag may wait
   longint  longest_wait;                  // longest from a check read's first allocation to its tag
+  longint  longest_span;                  // longest from a check burst's first allocation to its last
+  bit      span_limit;
 
   // FULL-LOAD SCHEDULER
   int      read_queue;                    // allocated lines a channel may hold before their data reads, 0 when off
@@ -673,6 +675,27 @@ module rob_tb;
   endfunction
 
   // TAG PORTS
+  // This scheduler holds a check tag until every line of its group is allocated, so the span of
+  // the group's allocations is how long the tag waited.
+  function automatic void allocation_span(int channel, rob_cmd cmd);
+    longint first;
+    longint last;
+    first = -1;
+    last = -1;
+    for (int j = 0; j < 8; j++)
+      if (cmd.mask[j] && cmd.line[j] != null) begin
+        if (first < 0 || cmd.line[j].alloc_cycle < first)
+          first = cmd.line[j].alloc_cycle;
+        if (cmd.line[j].alloc_cycle > last)
+          last = cmd.line[j].alloc_cycle;
+      end
+    if (last - first > longest_span)
+      longest_span = last - first;
+    if (span_limit && last - first > check_wait)
+      fail($sformatf("bench: channel %0d check tag waited for allocations %0d cycles from its group's first, more than the check wait of %0d",
+                     channel, last - first, check_wait));
+  endfunction
+
   function automatic void tag_step(int channel);
     rob_cmd cmd;
     int pick;
@@ -751,8 +774,10 @@ module rob_tb;
       return;
     end
     bursts[channel]++;
-    if (cmd.check)
+    if (cmd.check) begin
       check_accepts[channel].push_back(cycle);
+      allocation_span(channel, cmd);
+    end
     cmd_queue[channel].delete(pick);
     send_burst(channel, cmd);
     next_cmd[channel] = cycle + 4;
@@ -1600,6 +1625,7 @@ module rob_tb;
       line = {line, $sformatf(" %0d/%0d/%0d", bursts[c] - burst_start[c], check_low[c] - check_start[c], starved[c] - starve_start[c])};
     $display("TAGREADY bursts sent / cycles held by the check reservation / cycles with no tag ready in the scheduler:%s", line);
     $display("ALLOC cycles with an allocation refused: %0d %0d", alloc_stall[0] - stall_start[0], alloc_stall[1] - stall_start[1]);
+    $display("ALLOC longest from a group's first allocation to its last: %0d cycles, check wait %0d", longest_span, check_wait);
     line = "";
     for (int c = 0; c < 8; c++)
       line = {line, $sformatf(" %0d:%0d/%0d/%0d", round_trip[c], turnaround_worst[c],
@@ -1732,7 +1758,10 @@ module rob_tb;
   endtask
 
   // BACKPRESSURE
+  // With rready low for up to 250 cycles the slot queues stay full, and this scheduler's check tags
+  // wait for their whole group, so the check wait is not held here.
   task automatic test_backpressure();
+    span_limit = 0;
     lanes_drifting(0.45);
     power_up();
     traffic_defaults();
@@ -1745,6 +1774,7 @@ module rob_tb;
     core_cycles(500);
     rready_mode = 0;
     $display("INFO backpressure: allocations refused in %0d and %0d cycles", alloc_stall[0], alloc_stall[1]);
+    $display("INFO backpressure: longest from a group's first allocation to its last %0d cycles, check wait %0d", longest_span, check_wait);
     if (alloc_stall[0] == 0 || alloc_stall[1] == 0)
       fail("bench: the queues never filled");
     drain(4000);
@@ -3412,6 +3442,8 @@ module rob_tb;
     check_reads = 0;
     partial_checks = 0;
     longest_wait = 0;
+    longest_span = 0;
+    span_limit = 1;
     read_queue = 0;
     skipped_picks = 0;
     reset_seen = 1'b0;
