@@ -3530,7 +3530,7 @@ module rob_tb;
       fault = "";
     init_bench();
     if (!$value$plusargs("check_wait=%d", check_wait))
-      check_wait = 200;
+      check_wait = 50;
     if (check_wait < 0) begin
       fail($sformatf("bench: check wait %0d, it must be 0 or more", check_wait));
       check_wait = 0;
