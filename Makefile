@@ -31,7 +31,7 @@ model:
 
 # Full sign-off from a clean checkout: both levels to GDS, the sign-off command on each, the project's own checks
 # and each check's bad case
-OWN_CHECKS = latency slot-reuse rate-held rate-reorder flat clocks gray scan-rob_chan scan-rob_top reset-x reset-start vt-util feed-points formal \
+OWN_CHECKS = latency slot-reuse rate-held rate-ahead rate-reorder flat clocks gray scan-rob_chan scan-rob_top reset-x reset-start vt-util feed-points formal \
 	latency-bad flat-cases scan-rob_chan-bad scan-rob_top-bad reset-x-bad reset-faults vt-util-bad feed-points-bad formal-bad
 # RELEASE=1 applies the release bars; CHAN_JOBS and TOP_JOBS are the whole runs' cores (scripts/signoff.sh)
 RELEASE ?= 0

@@ -154,19 +154,22 @@ check-feed-points-bad: $(FEED_DEF)
 # RATE WITH REORDERED RETURNS
 # test=rate_reorder draws each data read from the oldest pending reads of its channel. check-rate-reorder is a
 # listed miss: over 32 reads the slots, freed in order from the queue head, fill and the rate falls under 888
-# lines per 1000 cycles. check-rate-held runs the widest reordering at which the rate holds. A run passes on
-# BENCH PASS with both FIGURE lines in its log.
+# lines per 1000 cycles. check-rate-held runs the widest reordering at which the rate holds, and
+# check-rate-ahead a window of 4 with a 16-line read queue on each channel, which keeps the slot queues
+# full. A run passes on BENCH PASS with both FIGURE lines in its log.
 RATE_SEEDS ?= 1 2 3 4
 RATE_MIN ?= 888
 RATE_HELD_WINDOW ?= 4
+# RATE_AHEAD_WAIT=0 sends each check tag at the first refused allocation, and check-rate-ahead must then fail
+RATE_AHEAD_WAIT ?=
 rate_dir = $(BUILD)/checks/rate
-.PHONY: check-rate-reorder check-rate-held
+.PHONY: check-rate-reorder check-rate-held check-rate-ahead
 
-# $(1) window, $(2) check name
+# $(1) window, $(2) check name, $(3) more plusargs
 define rate_runs
 	mkdir -p $(rate_dir); status=0; for seed in $(RATE_SEEDS); do \
-		log=$(rate_dir)/window$(1)_seed$$seed.log; \
-		$(call bench_run,+test=rate_reorder +window=$(1) +seed=$$seed +min_rate=$(RATE_MIN),$$log); code=$$?; \
+		log=$(rate_dir)/$(2)_window$(1)_seed$$seed.log; \
+		$(call bench_run,+test=rate_reorder +window=$(1) +seed=$$seed +min_rate=$(RATE_MIN) $(3),$$log); code=$$?; \
 		figures=$$(echo $$(sed -n 's/^FIGURE \(axi[01]\)_reorder_lines_per_kcycle \([0-9][0-9]*\)$$/\1 \2/p' $$log)); \
 		refused=$$(sed -n 's/.*allocation refused in \([0-9]* and [0-9]* of [0-9]*\) cycles.*/\1/p' $$log); \
 		if [ $$code -eq 0 ] && [ $$(echo $$figures | wc -w) -eq 4 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$'; then \
@@ -183,6 +186,9 @@ check-rate-reorder: check-latency-files
 
 check-rate-held: check-latency-files
 	$(call rate_runs,$(RATE_HELD_WINDOW),rate-held)
+
+check-rate-ahead: check-latency-files
+	$(call rate_runs,4,rate-ahead$(if $(RATE_AHEAD_WAIT),-wait$(RATE_AHEAD_WAIT)),+ahead=16 $(if $(RATE_AHEAD_WAIT),+check_wait=$(RATE_AHEAD_WAIT)))
 
 # PROOFS FOR SURVIVING MUTANTS
 # Each proof holds with its interface rule, and must fail with the rule dropped

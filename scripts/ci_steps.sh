@@ -52,6 +52,7 @@ own_sims() {
     step reset_faults    make BUILD="$BUILD" check-reset-faults
     step vt_util_bad     make BUILD="$BUILD" check-vt-util-bad
     step rate_held       make BUILD="$BUILD" check-rate-held
+    step rate_ahead      make BUILD="$BUILD" check-rate-ahead
 }
 
 # The top's early run reads the partition's placed views, so it follows them.
@@ -82,4 +83,4 @@ if [ "$failed" -gt 0 ]; then
     echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed in $(((SECONDS - start_all) / 60)) min"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
