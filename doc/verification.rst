@@ -104,41 +104,75 @@ wrong through ``+fault`` (cases in ``tests/cases/reset_faults``) and passes
 only when each run fails with its case's error. ``make check-rate-reorder``
 runs ``test=rate_reorder`` with a window of 32 on seeds 1 to 4, and
 ``make check-rate-held`` with a window of 4, each with ``+min_rate=888``.
+``make check-rate-ahead`` runs the window of 4 with ``+ahead=16`` in the same
+way, and must fail with ``RATE_AHEAD_WAIT=0``.
 
 Rate with reordered returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In ``test=rate_reorder`` lines come in groups of eight consecutive addresses
-with random IDs, and each group's data and check bursts go to the channel of
-its half with the fewest lines not yet commanded, at most 16 a channel. Every
-channel has a burst slot in every lane cycle, and each tag is offered one read
-latency (30 to 45 cycles, drawn for the run) before its slot. A check read goes
-as soon as the rule for check tags allows (interface specification, Scheduler).
+with random IDs, and each group has one check burst on the channel of its
+data. Every channel has a burst slot in every lane cycle, and each tag is
+offered one read latency (30 to 45 cycles, drawn for the run) before its slot.
 Each data read is drawn at random from the oldest *N* pending data reads of its
-channel, and one that *N*/2 later reads have passed goes next. The rate is
-counted over 8000 cycles after 1200 cycles of warm-up, with ``rready`` high.
+channel (``+window``), and one that *N*/2 later reads have passed goes next.
+The rate is counted over 8000 cycles after 1200 cycles of warm-up, with
+``rready`` high.
 
-We ran it in the simulator at commit b4f18cc on seeds 1 to 6 (lines per 1000
-cycles, and the share of cycles in which a half's allocation was refused):
+The run plans its groups in one of two ways:
 
-======  ==========  ==========  =================
-window  axi0        axi1        refused
-======  ==========  ==========  =================
-4       888 to 889  888 to 889  none
-8       873 to 889  876 to 888  up to 9.5%
-16      865 to 873  867 to 875  10.8% to 13.4%
-32      830 to 852  825 to 856  14.1% to 17.2%
-64      764 to 782  745 to 787  21.4% to 25.1%
-======  ==========  ==========  =================
+* By default a group is planned only after the previous one is allocated, on
+  the channel of its half with the fewest lines not yet commanded, and only
+  while that channel has 8 or fewer.
+* With ``+ahead=16`` each half plans groups for its four channels in turn and
+  keeps at least two waiting on each. In each cycle the scheduler offers the
+  oldest waiting line whose channel holds fewer than 16 allocated lines without
+  a data read, as one with a 16-entry read queue on each channel would. The run
+  fails if a channel with room in its queue had no line waiting, or if neither
+  a read queue nor a slot queue filled.
+
+A check read goes as soon as every line of its group is allocated. While the
+half's allocations are refused, its tag may wait for the rest of the group
+until 50 cycles after the first allocation of its lines (``+check_wait``), and
+is then sent for the lines allocated so far. The rest get a check read of
+their own. ``+check_wait=0`` sends the tag at the first refusal. The workload's
+own scheduler always waits for the whole group, so every run except
+``test=backpressure`` fails when a group's allocations span more than the
+check wait. That span is 7 cycles in ``test=workload`` and 249 under
+backpressure.
+
+We ran it in the simulator on seeds 1 to 8 with ``+ahead=16`` and on seeds 1
+to 4 without (lines per 1000 cycles, both ports):
+
+==========  ======  ==============  ===============
+planner     window  check wait 0    check wait 50
+==========  ======  ==============  ===============
+ahead 16    1       888 to 889      888 to 889
+ahead 16    4       793 to 889      888 to 889
+ahead 16    8       765 to 807      888 to 889
+default     4       888 to 889      888 to 889
+default     8       873 to 880      888 to 889
+default     16      865 to 870      888
+default     32      825 to 847      835 to 852
+==========  ======  ==============  ===============
+
+With the tag sent at the first refusal, a refused allocation splits the check
+read of every group being allocated (up to 1,102 of 2,747 check reads with
+``+ahead=16``). Each split costs its channel a burst, and its lines wait longer
+for their check words and hold their slots longer, so more allocations are
+refused. With ``+ahead=16`` and a window of 4 a wait of 25 cycles gave 887 on
+seed 5, and every wait from 30 to 300 cycles gave the same figures with no
+split check read. With 50 cycles or more no check tag waited longer than 31
+cycles, so we chose 50, the smallest multiple of 25 that holds. The default
+planner with a window of 4 had no refused allocation on seeds 1 to 40, whose
+read latencies span 31 to 45 cycles, so its rate of 888 to 889 does not depend
+on the check wait.
 
 The rate with a window of 32 is a listed miss, so ``make check-rate-reorder``
 fails until the slot release is changed. Slots are freed in order from the head
 of the queue, so a line whose read was passed holds every younger slot of its
-half, the 128 slots fill and allocations wait. A refused allocation also splits
-the check read of the group being allocated, and each split costs its channel a
-burst (125 to 302 of about 2,100 check reads in each run from a window of 16
-up). With a window of 4 the rate held on seeds 1 to 40, whose read latencies
-span 31 to 45 cycles.
+half, the 128 slots fill and allocations wait. Check tags there waited up to 56
+cycles, and the 50-cycle bound still split up to 3 check reads a run.
 
 Reset test map
 --------------
