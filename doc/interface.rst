@@ -100,11 +100,13 @@ port                      width  dir  meaning
 A data tag uses slot field 0 (bits ``[56c+6:56c]``) and ignores the mask. A
 check tag names in slot field *j* the slot whose check word is word *j* of the
 check burst, for each *j* with mask bit *j* set. A scheduler may hold a
-check tag for more lines of its group only while its allocations are being
-accepted; otherwise it sends the tag with mask bits for the lines allocated so
-far and reads the burst again for later lines: waiting for a whole group of
-eight can hold a full queue for ever. A line read twice takes
-two slots, and each slot's check word is named by its own check tag.
+check tag for more lines of its group while its allocations are being
+accepted, and while they are refused until 50 cycles after the first of the
+group's lines was accepted. Otherwise it sends the tag with mask bits for the
+lines allocated so far and reads the burst again for later lines, because
+waiting for a whole group of eight can hold a full queue for ever. A line read
+twice takes two slots, and each slot's check word is named by its own check
+tag.
 
 Allocation. A request is accepted in a cycle where ``sched_alloc_valid`` and
 ``sched_alloc_ready`` are both high; it takes slot ``sched_alloc_slot``. Slots
@@ -123,10 +125,11 @@ independent, so a full reservation never holds up data tags.
 
 Rate. Under full load each R channel releases 8 lines in 9 cycles (888 lines per
 1000 cycles) while the scheduler passes each data read by at most two later data
-reads of its channel (``test=rate_reorder`` with a window of 4). With more
-reordering the rate falls, because slots are freed in order from the head of the
-half's queue, so a line whose read was passed holds every younger slot until its
-release and the queue fills.
+reads of its channel and keeps at most 16 lines a channel allocated ahead of
+their data reads (``test=rate_reorder`` with a window of 4 and ``+ahead=16``).
+With more reordering the rate falls, because slots are freed in order from the
+head of the half's queue, so a line whose read was passed holds every younger
+slot until its release and the queue fills.
 
 Read data (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -139,7 +139,9 @@ their own. ``+check_wait=0`` sends the tag at the first refusal. The workload's
 own scheduler always waits for the whole group, so every run except
 ``test=backpressure`` fails when a group's allocations span more than the
 check wait. That span is 7 cycles in ``test=workload`` and 249 under
-backpressure.
+backpressure. The backpressure run therefore holds check tags longer than the
+interface's rule allows and never sends a partial one, which is a known
+weakness of that run.
 
 We ran it in the simulator on seeds 1 to 8 with ``+ahead=16`` and on seeds 1
 to 4 without (lines per 1000 cycles, both ports):
