@@ -114,3 +114,8 @@ Records
   hold across the hierarchy, setup at a partition output, the surviving
   mutants, runs T27 to T30, the whole runs on C4 and T30, and make
   signoff and CI side by side
+* r17_derate_rate.rst: the register file's 40% derates, the slew ECO after
+  T33's electrical miss, the rate under reordered returns, C6's release run
+  and T34's sign-off groups
+* r18_rate_ahead.rst: the rate with 16 lines a channel allocated ahead, the
+  50-cycle check-tag wait, and the sign-off groups run after it
