@@ -82,6 +82,37 @@ reach 888. The window of 32 stays a listed miss, for the cause in r17: slots
 are freed in order from the head of the queue, so a passed read holds every
 younger slot. ``make check-rate-reorder`` gives 835 to 852 on seeds 1 to 4.
 
+Sign-off with the present bench
+-------------------------------
+
+The layout is T34's, rebuilt from committed files with the same figures
+(setup +27.3 ps at SS, hold +30.6 ps at FF, 5 nets and 23 cells in the slew
+ECO). ``rob_chan``'s whole run with the release bars, started at commit
+b47f270, beside two runs of the top (103 minutes)::
+
+    PASS  bench        16 of 16 items passed, 5403 s
+    PASS  mutants      2 of 2 items passed, 6206 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rob_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's checks that read the bench, on T34 (``--only
+design,bench,coverage,gatesim,mutants,goals,record --record``), at the same
+commit::
+
+    PASS  design       14 of 14 items passed, 153 s
+    PASS  coverage     3 of 3 items passed, 4754 s
+    PASS  bench        17 of 17 items passed, 5445 s
+    PASS  gatesim      24 of 24 items passed, 5829 s
+    PASS  mutants      2 of 2 items passed, 6202 s
+    ERROR goals        2 of 5 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+            fail bench_axi0_reorder_lines_per_kcycle: 848 (at least 888) [open: ...]
+            fail bench_axi1_reorder_lines_per_kcycle: 851 (at least 888) [open: ...]
+
+The die area is measured by the placement check, which this group left
+out; it passed at 243,544 um2 in T34's last group. The window-32 figures
+were recorded (848 and 851; 848 and 848 before).
+
 What is not covered
 -------------------
 
