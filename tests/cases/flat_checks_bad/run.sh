@@ -27,7 +27,7 @@ expect_failure missing_spef "inputs: $cases/no_such.spef" check-flat TOP_SPEF=$c
 expect_failure foreign_spef "flat/func_slow/parasitics" check-flat FLAT_SESSIONS=func_slow CHAN_SPEF=$cases/foreign.spef
 expect_failure slow_tag_input "flat/func_slow/setup +worst [^,]* at u_chan_2/" check-flat FLAT_SESSIONS=func_slow \
     FLAT_EXTRA_SDC=$cases/slow_tag_input.sdc
-expect_failure slow_sram "flat/func_slow/sram_launched_setup +worst [^ ]* from u_half_1.u_data_5.u_mem/" check-flat \
+expect_failure slow_sram "flat/func_slow/sram_launched_setup +worst [^ ]* ps from u_half_1.u_data_5.u_mem/" check-flat \
     FLAT_SESSIONS=func_slow FLAT_EXTRA_SDC=$cases/slow_sram.sdc
 expect_failure slow_lane_clock "clocks/slow/rclk_11 " check-clocks CLOCK_CORNERS=slow \
     FLAT_EXTRA_SDC=$cases/slow_lane_clock.sdc
