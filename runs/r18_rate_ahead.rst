@@ -113,6 +113,24 @@ The die area is measured by the placement check, which this group left
 out; it passed at 243,544 um2 in T34's last group. The window-32 figures
 were recorded (848 and 851; 848 and 848 before).
 
+A group of the routing check, the clocks check and the audits on the
+routed top (``--only lock,routing,antenna,clocks,sdc,constrained,exceptions``)
+ran on T34 beside these runs and was stopped after 5 h 1 min without a
+verdict, so that this record could land within the session. Its timing
+sessions took the first 1 h 31 min, the functional constraint audit ran
+alone from 1 h 31 min to 4 h 0 min, and the shift audit had run for an hour.
+Seven tiles of the routing check ran in the gaps between them, and the rest
+waited.
+
+The own checks were run again on T34 with the present bench (commit b1eea49)
+and all pass, apart from ``check-rate-reorder`` (listed). In CI, 24 of 24
+steps passed from a fresh clone of that commit with an empty home folder, in
+42 minutes. The flat bad case ``slow_sram`` had failed its own pattern,
+which allowed no unit after the slack, although the check failed the
+launched-setup item as it must (``worst -64.1 ps from
+u_half_1.u_data_5.u_mem/rdata_out[2]``); the pattern was corrected at
+commit 1c0a013 and the six cases pass.
+
 What is not covered
 -------------------
 
