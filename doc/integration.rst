@@ -194,10 +194,15 @@ therefore an estimate, and so is the top's worst slack wherever it is given.
      - 0 to 5 ns
      - 0 to 5 ns
    * - scan
-     - ``scan_in[n]``, ``scan_out[n]``
+     - ``scan_in[n]``
      - none
-     - not timed
-     - not timed
+     - held at 0, not timed
+     -
+   * - scan
+     - ``scan_out[n]``
+     - chain *n*'s clock
+     -
+     - 0, not timed
    * - resets
      - ``core_rst_n``, ``apb_rst_n``
      - none
@@ -213,7 +218,10 @@ In the shift mode every port of both levels has 0 to 5 ns against
 ``scan_clk``, and ``test_mode`` and ``scan_en`` are held at 1. The scan
 ports of the top carry nothing in the functional mode and are not timed
 there: with ``scan_en`` at 0 no scan flop selects its scan input, and
-nothing samples a scan output.
+nothing samples a scan output. The scan inputs are held at 0 by case
+analysis in that mode, which changes no timed path since any value serves,
+and so they need no input delay; each scan output has an output delay of 0
+against its chain's clock and a false path.
 
 The partition's budgets are derived from the top's in the design plan (Port
 budgets of the partition). They are listed here because the top's

@@ -71,7 +71,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Scan ports carry nothing in this mode, so they have no functional budget and
 # the shift mode times them. Each scan output still takes an output delay
 # against its chain's clock, as every output must, and is then taken out of
-# the timing below; the scan inputs reach only SI pins, whose arcs are off.
+# the timing below; the scan inputs reach only SI pins, whose arcs are off,
+# and are held by case analysis below.
 set chain_clocks {core_clk apb_clk}
 for {set channel 0} {$channel < 8} {incr channel} {
     lappend chain_clocks core_clk rclk_[expr {2 * $channel}] rclk_[expr {2 * $channel + 1}]
@@ -91,6 +92,12 @@ foreach clock $chain_clocks {
 # the scan outputs are taken out of the timing here.
 set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 set_false_path -to [get_ports scan_out*]
+
+# The scan inputs are taken as 0. Each reaches only the SI pin of its chain's
+# first flop, which no flop selects with scan_en at 0, so any value serves and
+# no functional path changes. The limits give the scan ports no functional
+# budget, so they take no input delay in this mode.
+set_case_analysis 0 [get_ports scan_in*]
 
 # RESETS
 set core_reset_sync [get_cells -hierarchical "*u_core_rst_sync.sync_q* *u_core_rst_apb_sync.sync_q*"]
