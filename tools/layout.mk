@@ -5,6 +5,9 @@ OPENROAD ?= openroad
 
 platform = $(FLOW_HOME)/platforms/asap7
 common_tcl = flow/common/libs.tcl flow/common/tracks.tcl flow/common/scan.tcl
+# Every stage of a level reads its SDC of each mode, so each stage's stamp holds them.
+chan_sdc = flow/sdc/rob_chan_func.sdc flow/sdc/rob_chan_shift.sdc
+top_sdc = flow/sdc/rob_top_func.sdc flow/sdc/rob_top_shift.sdc
 chan = $(BUILD)/rob_chan
 top = $(BUILD)/rob_top
 partition_views = $(chan)/rob_chan.lef $(chan)/rob_chan_slow.lib $(chan)/rob_chan_typical.lib $(chan)/rob_chan_fast.lib
@@ -31,31 +34,31 @@ finish-rob_chan: layout-rob_chan
 finish-rob_top: layout-rob_top
 
 # PARTITION
-$(call stamp,chan_floorplan): $(chan)/synth.v flow/sdc/rob_chan_func.sdc flow/rob_chan/floorplan.tcl $(common_tcl) FORCE
+$(call stamp,chan_floorplan): $(chan)/synth.v $(chan_sdc) flow/rob_chan/floorplan.tcl $(common_tcl) FORCE
 	@$(make_stamp)
 $(chan)/floorplan.odb: $(call stamp,chan_floorplan)
 	$(call run_layout,flow/rob_chan/floorplan.tcl,$(@D)/floorplan.log)
 
-$(call stamp,chan_place): $(chan)/floorplan.odb flow/rob_chan/place.tcl flow/common/ports.tcl FORCE
+$(call stamp,chan_place): $(chan)/floorplan.odb $(chan_sdc) flow/rob_chan/place.tcl flow/common/ports.tcl FORCE
 	@$(make_stamp)
 $(chan)/place.odb: $(call stamp,chan_place)
 	$(call run_layout,flow/rob_chan/place.tcl,$(@D)/place.log)
 	grep -h "worst slack\|Percentage drop\|utilization" $(@D)/place.log
 
-$(call stamp,chan_cts): $(chan)/place.odb flow/rob_chan/cts.tcl flow/common/clock_report.tcl flow/sdc/rob_chan_shift.sdc FORCE
+$(call stamp,chan_cts): $(chan)/place.odb $(chan_sdc) flow/rob_chan/cts.tcl flow/common/clock_report.tcl FORCE
 	@$(make_stamp)
 $(chan)/cts.odb: $(call stamp,chan_cts)
 	$(call run_layout,flow/rob_chan/cts.tcl,$(@D)/cts.log)
 	grep -hE "^(slow|fast|shift_slow|shift_fast) |^(core_clk|rclk_[01]) |^scan_clk at" $(@D)/cts.log
 
 # Stops at global route on overflow or a setup miss over 30 ps; groute.odb is kept for a look
-$(call stamp,chan_route): $(chan)/cts.odb flow/rob_chan/route.tcl flow/common/ports.tcl FORCE
+$(call stamp,chan_route): $(chan)/cts.odb $(chan_sdc) flow/rob_chan/route.tcl flow/common/ports.tcl FORCE
 	@$(make_stamp)
 $(chan)/route.odb: $(call stamp,chan_route)
 	$(call run_layout,flow/rob_chan/route.tcl,$(@D)/route.log)
 	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers" $(@D)/route.log
 
-$(call stamp,chan_finish): $(chan)/route.odb flow/rob_chan/finish.tcl flow/common/merge_gds.py FORCE
+$(call stamp,chan_finish): $(chan)/route.odb $(chan_sdc) flow/rob_chan/finish.tcl flow/common/merge_gds.py FORCE
 	@$(make_stamp)
 $(chan)/final.gds: $(call stamp,chan_finish)
 	$(call run_layout,flow/rob_chan/finish.tcl,$(@D)/finish.log)
@@ -104,32 +107,32 @@ $(sram_lef): $(platform)/lef/fakeregfile_128x64.lef flow/common/sram_lef.py
 	mkdir -p $(@D)
 	python3 flow/common/sram_lef.py $< -o $@
 
-$(call stamp,top_floorplan): $(top)/synth.v flow/sdc/rob_top_func.sdc flow/rob_top/floorplan.tcl $(common_tcl) $(partition_views) \
+$(call stamp,top_floorplan): $(top)/synth.v $(top_sdc) flow/rob_top/floorplan.tcl $(common_tcl) $(partition_views) \
 		$(sram_lef) FORCE
 	@$(make_stamp)
 $(top)/floorplan.odb: $(call stamp,top_floorplan)
 	$(call run_layout,flow/rob_top/floorplan.tcl,$(@D)/floorplan.log)
 
-$(call stamp,top_place): $(top)/floorplan.odb flow/rob_top/place.tcl FORCE
+$(call stamp,top_place): $(top)/floorplan.odb $(top_sdc) flow/rob_top/place.tcl FORCE
 	@$(make_stamp)
 $(top)/place.odb: $(call stamp,top_place)
 	$(call run_layout,flow/rob_top/place.tcl,$(@D)/place.log)
 	grep -h "worst slack\|Percentage drop\|utilization" $(@D)/place.log
 
-$(call stamp,top_cts): $(top)/place.odb flow/rob_top/cts.tcl flow/common/clock_report.tcl flow/sdc/rob_top_shift.sdc FORCE
+$(call stamp,top_cts): $(top)/place.odb $(top_sdc) flow/rob_top/cts.tcl flow/common/clock_report.tcl FORCE
 	@$(make_stamp)
 $(top)/cts.odb: $(call stamp,top_cts)
 	$(call run_layout,flow/rob_top/cts.tcl,$(@D)/cts.log)
 	grep -hE "^(slow|fast|shift_slow|shift_fast) |across levels|round" $(@D)/cts.log
 
-$(call stamp,top_route): $(top)/cts.odb flow/rob_top/route.tcl flow/common/ports.tcl flow/common/limits.tcl FORCE
+$(call stamp,top_route): $(top)/cts.odb $(top_sdc) flow/rob_top/route.tcl flow/common/ports.tcl flow/common/limits.tcl FORCE
 	@$(make_stamp)
 $(top)/route.odb: $(call stamp,top_route)
 	$(call run_layout,flow/rob_top/route.tcl,$(@D)/route.log)
 	grep -hE "overflow:|^(slow|fast|shift_slow|shift_fast) |violations|faults|route: |port buffers|slew or load" $(@D)/route.log
 
 # The ECO extracts the routed top in a session of its own and repairs what misses on those parasitics.
-$(call stamp,top_eco): $(top)/route.odb flow/rob_top/eco.tcl flow/common/limits.tcl flow/common/merge_views.py FORCE
+$(call stamp,top_eco): $(top)/route.odb $(top_sdc) flow/rob_top/eco.tcl flow/common/limits.tcl flow/common/merge_views.py FORCE
 	@$(make_stamp)
 $(top)/eco.odb: $(call stamp,top_eco)
 	ECO_EXTRACT=1 $(call run_layout,flow/rob_top/eco.tcl,$(@D)/eco_extract.log)
@@ -139,7 +142,7 @@ $(top)/eco.odb: $(call stamp,top_eco)
 # The open timer lists the nets over a slew or load limit on the ECO's extraction, in each mode, and a second
 # ECO repairs those alone.
 STA ?= sta
-$(call stamp,top_slew_eco): $(top)/eco.odb flow/rob_top/slew_eco.tcl flow/rob_top/slew_check.tcl flow/common/limits.tcl FORCE
+$(call stamp,top_slew_eco): $(top)/eco.odb $(top_sdc) flow/rob_top/slew_eco.tcl flow/rob_top/slew_check.tcl flow/common/limits.tcl FORCE
 	@$(make_stamp)
 $(top)/slew_eco.odb: $(call stamp,top_slew_eco)
 	SLEW_EXTRACT=1 $(call run_layout,flow/rob_top/slew_eco.tcl,$(@D)/slew_extract.log)
