@@ -18,7 +18,7 @@ rob_top,bench_axi0_lines_per_kcycle,888
 rob_top,bench_axi0_reorder_lines_per_kcycle,848
 rob_top,bench_axi1_lines_per_kcycle,888
 rob_top,bench_axi1_reorder_lines_per_kcycle,851
-rob_top,cell_area_um2,15796.9
+rob_top,cell_area_um2,16067.8
 rob_top,core_area_um2,160814
 rob_top,die_area_um2,243544
 rob_top,excepted_endpoints,1170
