@@ -47,6 +47,7 @@ C6      403857a   rob_chan  extracted   +15.4       0            +11.9   0      
 T32     403857a   rob_top   extracted   +23.4       0            +34.3   0         0       n/r
 T33     810d948   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
 T34     2e94d3a   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
+T35     83cddba   rob_top   extracted   +29.1       0            +31.1   0         0       89,319
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -79,8 +80,10 @@ is the partition with its reset-gated output registers and its ``lk_`` ports on
 the north edge, and T32 the top on C6 with its scan ports out of the
 functional timing; they are what the flow builds from commit 403857a on. T33
 takes the register file's 40% derates in both top SDCs, and T34 adds the
-slew ECO after the ECO; T34 is what the flow builds from commit 2e94d3a on
-(runs/r17). Their slack is the flow's after extraction, and like every top
+slew ECO after the ECO; T34 is what the flow built from commit 2e94d3a on
+(runs/r17). T35 takes the functional SDC's case analysis on the scan
+inputs, which the timing-driven stages read, and is what the flow builds
+from commit 83cddba on (runs/r19). Their slack is the flow's after extraction, and like every top
 figure at SS or FF it is an estimate, because of the register file's
 derated typical view. Their area is the placer's figure before the clock
 tree.
@@ -119,3 +122,5 @@ Records
   and T34's sign-off groups
 * r18_rate_ahead.rst: the rate with 16 lines a channel allocated ahead, the
   50-cycle check-tag wait, and the sign-off groups run after it
+* r19_scan_inputs.rst: the scan inputs in the functional mode, the sign-off
+  record's slack, run T35 and the checks run on it
