@@ -92,22 +92,41 @@ Each group below ran with its own output folder, beside the others::
     PASS  placement    4 of 4 items passed, 391 s
     figures: die_area_um2=2.4354e+05 core_area_um2=1.6081e+05 cell_area_um2=16068
 
+    signoff run signoff/rob_top.toml --only power --record -j 2
+    PASS  power        4 of 4 items passed, 2817 s
+            note: the power of rob_chan, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    figures: power_mw=270.25
+
+The power run did not find the partition's power in the report of a run of
+the partition's power check alone (13.836 mW, the figure of C6), so its
+270.25 mW leaves the eight partitions out. With them it comes to about
+380.9 mW against the 381.3 mW of the record, and the figure that run wrote
+was not kept in the record.
+
 The worst setup path at SS is ``u_chan_0/chk_dword[48]`` to
 ``u_half_0.u_xchk.u_mem/wdata_in[48]`` (+33.1 ps), a register-file path and
-so an estimate; the worst hold is in the shift mode at FF, +10.6 ps. Both
-runs wrote their figures to runs/signoff.csv (commits bd2e30f and 2b51197).
+so an estimate; the worst hold is in the shift mode at FF, +10.6 ps. The
+slack and placement runs wrote their figures to runs/signoff.csv (commits
+bd2e30f and 2b51197).
 
 The constraint audits on the routed top ran as::
 
     signoff run signoff/rob_top.toml --only sdc,constrained,exceptions --record -j 4
 
-from 17:06, beside the runs above. Its six timing sessions took 1 h 37 min
+beside the slack run, and started at the same time. Its six timing sessions took 1 h 37 min
 and its functional audit started then; it had no verdict when this record
 was written, so the constrained item that failed on T34 has not been seen to
 pass on a routed top, only in the early runs above. Until a run of the
 exceptions check on the routed top writes the record, the record check
 fails the top's exception count (23 against 22), and the pending list holds
 that item.
+
+CI
+--
+
+``.ci/run`` from a fresh clone at commit 2b51197 with an empty home folder
+passed its 24 steps in 59 minutes, beside the runs above; its early run of
+the top passed with the present SDC.
 
 Own checks on T35
 -----------------
@@ -127,11 +146,12 @@ beside the sign-off runs above::
     gray           PASS  158.0 to 179.4 ps at SS, spread at most 18.8 ps
 
 The bad cases of the SLVT check, the feed points and both scan checks
-failed as they must (``scan-rob_top-bad``: chain 1 found broken). Of the six bad
-cases of the flat, clock and Gray checks (``make check-flat-cases``), four
-had failed their check as they must when this was written (missing_spef,
-foreign_spef, slow_tag_input and slow_sram, the last at -61.4 ps);
-slow_lane_clock was running and slow_pointer_bit had not started.
+failed as they must (``scan-rob_top-bad``: chain 1 found broken). The six bad
+cases of the flat, clock and Gray checks (``make check-flat-cases``, 4822 s)
+each failed their check as they must: missing_spef, foreign_spef,
+slow_tag_input (-1135.8 ps in ``u_chan_2``), slow_sram (-61.4 ps),
+slow_lane_clock (``rclk_11`` at 455.0 ps) and slow_pointer_bit (spread
+921.9 ps).
 On T34 the clock check gave 69.5 ps and 538.4 ps for ``core_clk`` over both
 levels, and the flat check +29.2 ps for register-file hold.
 
@@ -144,8 +164,8 @@ What is not covered
 -------------------
 
 * The routing, clocks, electrical, corners, parasitics, drc, lvs, grid,
-  ir, macros, levels, crossings, equiv, rtl, structure, gatesim and power
-  checks ran on T34 and not on T35, and the whole top has still had no
+  ir, macros, levels, crossings, equiv, rtl, structure and gatesim checks
+  ran on T34 and not on T35, power ran on T35 without the partitions' power, and the whole top has still had no
   single run.
 * The routed audits of the present SDC: see above.
 * The layout picture at the head of the README is T34's.
