@@ -4,8 +4,9 @@ The scan inputs in the functional mode, the sign-off record, and run T35
 The case
 --------
 
-A whole sign-off run of the top on T34, at commit e3eea0a, ended with two
-failed items that the pending list did not hold. Its report lines were::
+Whole sign-off runs of the top at commit e3eea0a, on T34 and made on two
+other machines, failed two items that the pending list did not hold. The
+report lines, as read here, were::
 
     rob_top:constrained:input_delay/func: 2 inputs have no set_input_delay: scan_in[0], scan_in[1]
     rob_top:record:setup_slack_ns: 0.02649, recorded as -0.001494 (within 0.0187)
