@@ -18,7 +18,12 @@ source $platform/setRC.tcl
 set_slow_corner_derates
 
 # FILLERS
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Decoupling cells first, then fillers, each taking the implant of its left neighbour. Most of the top's rows
+# are empty: with fillers of one and two sites alone they took 4.56 million instances, and the database
+# 1.3 GB. The top routes from M2 up, so nothing of the router's lies on M1 beside a cell but its via pads,
+# which stay inside their pins.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
