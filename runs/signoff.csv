@@ -22,12 +22,12 @@ rob_top,cell_area_um2,16067.8
 rob_top,core_area_um2,160814
 rob_top,die_area_um2,243544
 rob_top,excepted_endpoints,1170
-rob_top,exceptions,22
+rob_top,exceptions,23
 rob_top,hold_slack_ns,0.010616
 rob_top,max_delays_ns,0.95
 rob_top,period_ns,0.937
-rob_top,power_mw,381.283
+rob_top,power_mw,380.935
 rob_top,setup_slack_ns,0.03306
-rob_top,synth_cells,67441
+rob_top,synth_cells,67415
 rob_top,timed_endpoints,50865
 rob_top,wire_length_um,1.92751e+06
