@@ -48,6 +48,7 @@ T32     403857a   rob_top   extracted   +23.4       0            +34.3   0      
 T33     810d948   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
 T34     2e94d3a   rob_top   extracted   +27.3       0            +30.6   4         0       89,339
 T35     83cddba   rob_top   extracted   +29.1       0            +31.1   0         0       89,319
+T36     646662a   rob_top   extracted   +28.9       0            +31.1   0         0       89,319
 ======  ========  ========  ==========  ==========  ===========  ======  ========  ======  ==========
 
 n/r: not read in that run. Hold is the worst of SS and FF. Overflow counts
@@ -82,8 +83,10 @@ functional timing; they are what the flow builds from commit 403857a on. T33
 takes the register file's 40% derates in both top SDCs, and T34 adds the
 slew ECO after the ECO; T34 is what the flow built from commit 2e94d3a on
 (runs/r17). T35 takes the functional SDC's case analysis on the scan
-inputs, which the timing-driven stages read, and is what the flow builds
-from commit 83cddba on (runs/r19). Their slack is the flow's after extraction, and like every top
+inputs, which the timing-driven stages read, and is what the flow built
+from commit 83cddba until 646662a (runs/r19). T36 is T35 with decoupling cells
+ahead of the fillers in the finish stage, and is what the flow builds from
+commit 646662a on (runs/r20). Their slack is the flow's after extraction, and like every top
 figure at SS or FF it is an estimate, because of the register file's
 derated typical view. Their area is the placer's figure before the clock
 tree.
@@ -124,3 +127,4 @@ Records
   50-cycle check-tag wait, and the sign-off groups run after it
 * r19_scan_inputs.rst: the scan inputs in the functional mode, the sign-off
   record's slack, run T35 and the checks run on it
+* r20_fill_signoff.rst: the top's fill (T36), and the top's sign-off on it

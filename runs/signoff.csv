@@ -30,4 +30,4 @@ rob_top,power_mw,380.935
 rob_top,setup_slack_ns,0.03306
 rob_top,synth_cells,67415
 rob_top,timed_endpoints,50865
-rob_top,wire_length_um,1.92751e+06
+rob_top,wire_length_um,1.94085e+06
