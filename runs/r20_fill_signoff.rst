@@ -240,7 +240,20 @@ slack, endpoint and period figures of the timing group, and the areas and
 bench rates of the layout group. The partition's whole run passed its
 record check (17 of 17), so none of its figures moved. A group run with
 ``--record`` writes its figures and does not compare them, so the record
-check was N/A in the groups that ended with the committed pending list.
+check was N/A in the groups that read the pending list of d400c61.
+To see the record compared with that list, a run without
+``--record`` was made on T36 at commit 90c89cb::
+
+    signoff run signoff/rob_top.toml --only size,placement,record -j 2
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  record       5 of 5 items passed, 0 s
+
+CI
+--
+
+``.ci/run`` from a fresh clone of commit 90c89cb, with an empty home folder
+and nothing else running, passed its 24 steps in 2385 s (40 min).
 
 What is not covered
 -------------------
